@@ -107,7 +107,7 @@ proc neighbour_registers {tile} {
           dict set registers $driver 1
           break
         }
-        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
       }
     } else {
@@ -242,10 +242,17 @@ if {$step eq "tree"} {
   # Register tree
   # LVT buffers as for the flops, with a BUFx12f root at each clock pin
   set start [clock seconds]
+  # Leaf clusters of 12 sinks within 30 um gave about 10 ps less insertion
+  # and skew than the builder's own choice (20 within 50 um). The tree's nets get no double-spacing rule. The global router, short of
+  # tracks in the west spine band, spent its iterations taking the rule off
+  # one clock net at a time.
   clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 30 \
+    -apply_ndr none \
     -repair_clock_nets
   set tree_minutes [expr {([clock seconds] - $start) / 60.0}]
 
@@ -312,8 +319,15 @@ if {$step eq "tree"} {
 
   # Tile trunk
   # The tiles hang on the clock pin's net ahead of the register tree's root:
-  # one BUFx12f for each wing at the center column's edge of the spine band,
-  # then one beside each tile's clock pin.
+  # a BUFx12f at the pin, one for each wing at the center column's edge of
+  # the spine band, then one beside each tile's clock pin. Driven straight
+  # from the pin, the two wing trunks slowed the pin's edge to 210 ps.
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set tile_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_tile_root]
+  [$tile_root findITerm A] connect $clock_port
+  set tile_root_net [clock_net clock_tile_root_net]
+  [$tile_root findITerm Y] connect $tile_root_net
+  place_near $tile_root [$pin_box xCenter] [expr {[$pin_box yMax] + 2 * $units}]
   set core [$block getCoreArea]
   set band_y [expr {([$core yMin] + [$core yMax]) / 2}]
   set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -329,7 +343,7 @@ if {$step eq "tree"} {
       set inner_x [expr {$wing eq "west" ? max($inner_x, [$box xMax]) : min($inner_x, [$box xMin])}]
     }
     set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_tile_trunk_$wing]
-    [$trunk findITerm A] connect $clock_port
+    [$trunk findITerm A] connect $tile_root_net
     set trunk_net [clock_net clock_tile_trunk_${wing}_net]
     [$trunk findITerm Y] connect $trunk_net
     place_near $trunk [expr {$inner_x + ($wing eq "west" ? 6 : -6) * $units}] $band_y
@@ -359,9 +373,11 @@ if {$step eq "tree"} {
   # Clock gate branches
   # The builder balanced the gated branches against the free registers from
   # its own estimates, and they came out 30 ps early to 85 ps late. A gate
-  # whose registers come late is moved up its branch a buffer at a time, and
-  # one whose registers come early gets delay buffers at its clock pin, until
-  # every branch is within 15 ps of the free registers' mean.
+  # whose registers come late takes the place of the buffer that drives it
+  # alone (the builder's delay buffers), and one whose registers come early
+  # gets delay buffers at its clock pin, until every branch is within 15 ps
+  # of the free registers' mean. A gate is never moved onto a shared branch,
+  # whose other sinks its pin and wire would slow.
   proc driver_of {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -429,8 +445,10 @@ if {$step eq "tree"} {
     set delays {}
     dict for {gate sinks} $gates {
       set offset [expr {[mean_arrival $sinks slow] - $free_mean}]
-      set driver [driver_of [[$gate findITerm CLK] getNet]]
-      if {$offset > 15.0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set clock_net [[$gate findITerm CLK] getNet]
+      set driver [driver_of $clock_net]
+      if {$offset > 15.0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]] &&
+          [llength [$clock_net getITerms]] == 2} {
         lappend moves $gate $driver
       } elseif {$offset < -15.0} {
         lappend delays $gate [expr {max(1, int(-$offset / 20.0))}]
@@ -500,9 +518,13 @@ if {$step eq "tree"} {
 
   # Hold under the shift constraints
   # scan_en is free here, so the scan paths from each flop to its neighbour on
-  # the chain are timed. The margin covers the change from estimated to
-  # extracted wires.
-  repair_timing -hold -hold_margin 10 -verbose
+  # the chain are timed, several thousand of them short of hold where the two
+  # flops sit on different leaves. Plain buffers took 12,000 and jammed the
+  # rows at the north pins, so the kit's hold buffers (HB*, barred with the
+  # other narrow cells) are let in for this repair alone.
+  unset_dont_use [get_lib_cells */HB*xp67*]
+  repair_timing -hold -hold_margin 5 -verbose
+  set_dont_use [get_lib_cells */HB*xp67*]
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
@@ -563,7 +585,7 @@ foreach inst [$block getInsts] {
     dict incr flavours $flavour
     incr cells
   }
-  if {[regexp {^(clkbuf|delaybuf)|_clock_(buffer|delay)|clock_tile_trunk} [$inst getName]]} {
+  if {[regexp {^(clkbuf|delaybuf)|_clock_(buffer|delay)|clock_tile_(trunk|root)|gate_clock_delay|reg_clock_delay} [$inst getName]]} {
     incr clock_buffers
   }
   if {[string match hold* [$inst getName]]} {

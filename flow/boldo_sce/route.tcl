@@ -48,6 +48,15 @@ proc overflow {log} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Clock nets on default rules
+# A tree built with the double-spacing rule on its nets sent the global
+# router into one round of iterations for each net whose rule it dropped.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global routing
 # Congestion is allowed here so that an overflow is judged below, with the
 # database kept for the congestion map, instead of stopping the router.
