@@ -11,7 +11,7 @@ tile-cts: $(TILE_BUILD)/6_cts.odb
 tile-route: $(TILE_BUILD)/7_route.odb
 tile-final: $(TILE_BUILD)/final.odb
 tile-gds: $(TILE_BUILD)/final.gds
-tile-views: $(TILE_VIEWS)/routed.stamp
+tile-views: $(TILE_ROUTED_VIEWS)
 
 $(eval $(call stamp_rule,tile_cts,$(BOLDO_ROOT)/flow/cts.tcl))
 $(TILE_BUILD)/6_cts.odb: $(TILE_BUILD)/5_place.odb $(STAMPS)/tile_cts
@@ -26,12 +26,11 @@ $(eval $(call stamp_rule,tile_finish,$(BOLDO_ROOT)/flow/finish.tcl))
 $(TILE_FINAL) &: $(TILE_BUILD)/7_route.odb $(STAMPS)/tile_finish
 	$(call run_stage,boldo_tile,flow/finish.tcl,8_finish,,BOLDO_FAST_LIBS="$(FAST_LIBS)")
 
-# Routed views, one corner a session. They replace the placed abstract that
-# tile-abstract writes to the same files.
+# Routed views, one corner a session, which the top is built on unless CI
+# asks for the placed abstract
 $(eval $(call stamp_rule,tile_views,$(BOLDO_ROOT)/flow/views.tcl))
-$(TILE_VIEWS)/routed.stamp: $(TILE_BUILD)/final.odb $(STAMPS)/tile_views
-	@mkdir -p $(TILE_VIEWS)
+$(TILE_ROUTED_VIEWS) &: $(TILE_BUILD)/final.odb $(STAMPS)/tile_views
+	@mkdir -p $(TILE_ROUTED)
 	$(call run_stage,boldo_tile,flow/views.tcl,9_views_slow,,BOLDO_CORNER=slow)
 	$(call run_stage,boldo_tile,flow/views.tcl,9_views_typical,,BOLDO_CORNER=typical,$(TYPICAL_LIBS))
 	$(call run_stage,boldo_tile,flow/views.tcl,9_views_fast,,BOLDO_CORNER=fast,$(FAST_LIBS))
-	touch $@

@@ -99,27 +99,50 @@ $(eval $(call stamp_rule,tile_place,$(BOLDO_ROOT)/flow/place.tcl $(BOLDO_ROOT)/f
 $(BUILD)/boldo_tile/5_place.odb: $(BUILD)/boldo_tile/4_pdn.odb $(STAMPS)/tile_place
 	$(call run_stage,boldo_tile,flow/place.tcl,5_place)
 
-# Tile abstract from the placed tile, one corner a session
-TILE_VIEWS = $(BUILD)/boldo_tile/views
-TILE_ABSTRACT = $(TILE_VIEWS)/boldo_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/boldo_tile_$(corner).lib)
+# The top is built on the tile's routed views, or with TILE_VIEW_SOURCE=placed
+# on an abstract of the placed tile, for CI, which never routes. Both sets
+# have the same files, and every stage of the top reads the chosen one.
+TILE_VIEW_SOURCE ?= routed
+tile_view_files = $(1)/boldo_tile.lef $(foreach corner,slow typical fast,$(1)/boldo_tile_$(corner).lib)
+TILE_ROUTED = $(BUILD)/boldo_tile/views
+TILE_ROUTED_VIEWS = $(call tile_view_files,$(TILE_ROUTED))
+TILE_PLACED = $(BUILD)/boldo_tile/placed
+TILE_ABSTRACT = $(call tile_view_files,$(TILE_PLACED)/views)
 
+ifeq ($(TILE_VIEW_SOURCE),routed)
+TILE_VIEWS = $(TILE_ROUTED)
+else ifeq ($(TILE_VIEW_SOURCE),placed)
+TILE_VIEWS = $(TILE_PLACED)/views
+else
+$(error TILE_VIEW_SOURCE is routed or placed, not '$(TILE_VIEW_SOURCE)')
+endif
+TILE_VIEW_FILES = $(call tile_view_files,$(TILE_VIEWS))
+
+# Tile abstract from the placed tile, one corner a session. The script writes
+# into views/ under its build folder, so it is given a folder of its own that
+# links the placed database, and never writes over the routed views.
 tile-abstract: $(TILE_ABSTRACT)
 
 $(eval $(call stamp_rule,tile_abstract,$(BOLDO_ROOT)/flow/boldo_tile/abstract.tcl))
 $(TILE_ABSTRACT) &: $(BUILD)/boldo_tile/5_place.odb $(STAMPS)/tile_abstract
-	@mkdir -p $(TILE_VIEWS)
-	$(call run_stage,boldo_tile,flow/boldo_tile/abstract.tcl,6_abstract_slow,,BOLDO_CORNER=slow)
-	$(call run_stage,boldo_tile,flow/boldo_tile/abstract.tcl,6_abstract_typical,,BOLDO_CORNER=typical,$(TYPICAL_LIBS))
-	$(call run_stage,boldo_tile,flow/boldo_tile/abstract.tcl,6_abstract_fast,,BOLDO_CORNER=fast,$(FAST_LIBS))
+	@mkdir -p $(TILE_PLACED)/views
+	ln -sf ../5_place.odb $(TILE_PLACED)/5_place.odb
+	$(call run_stage,boldo_tile,flow/boldo_tile/abstract.tcl,6_abstract_slow,,BOLDO_CORNER=slow BOLDO_BUILD=$(TILE_PLACED))
+	$(call run_stage,boldo_tile,flow/boldo_tile/abstract.tcl,6_abstract_typical,,BOLDO_CORNER=typical BOLDO_BUILD=$(TILE_PLACED),$(TYPICAL_LIBS))
+	$(call run_stage,boldo_tile,flow/boldo_tile/abstract.tcl,6_abstract_fast,,BOLDO_CORNER=fast BOLDO_BUILD=$(TILE_PLACED),$(FAST_LIBS))
 
-# Top synthesis, with the tile as a black box read from its abstract
+# Top synthesis, with the tile as a black box read from its views. The placed
+# abstract also goes into the stamp, so that a change of source redoes
+# synthesis even where the chosen files are older than the netlist.
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(BOLDO_ROOT)/flow/boldo_sce/config.mk WORK_HOME=$(BUILD)/boldo_sce/orfs TILE_VIEWS=$(TILE_VIEWS)
 TOP_RESULTS = $(BUILD)/boldo_sce/orfs/results/asap7/boldo_sce
+TOP_SYNTH_VIEWS = $(if $(filter placed,$(TILE_VIEW_SOURCE)),$(TILE_ABSTRACT))
 
 top-synth: $(BUILD)/boldo_sce/1_synth.odb
 
-$(eval $(call stamp_rule,top_synth,$(TOP_SOURCES) $(BOLDO_ROOT)/flow/boldo_sce/config.mk $(BOLDO_ROOT)/constraints/boldo_sce.func.sdc))
-$(BUILD)/boldo_sce/1_synth.odb: $(TILE_ABSTRACT) $(STAMPS)/top_synth
+$(eval $(call stamp_rule,top_synth,$(TOP_SOURCES) $(BOLDO_ROOT)/flow/boldo_sce/config.mk $(BOLDO_ROOT)/constraints/boldo_sce.func.sdc $(TOP_SYNTH_VIEWS)))
+$(STAMPS)/top_synth: $(TOP_SYNTH_VIEWS)
+$(BUILD)/boldo_sce/1_synth.odb: $(TILE_VIEW_FILES) $(STAMPS)/top_synth
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/base/1_2_yosys.v $(BUILD)/boldo_sce/1_synth.v

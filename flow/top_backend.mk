@@ -1,18 +1,21 @@
-# boldo_sce back end: register cloning, clock tree, routing, finishing
+# boldo_sce back end: register cloning, clock tree, routing, finishing, views
 
 ROUTE_THREADS ?= 8
 
-.PHONY: top-clone top-cts top-route top-final top-gds
+.PHONY: top-clone top-cts top-route top-final top-gds top-views
 
 TOP_BUILD = $(BUILD)/boldo_sce
 TOP_FAST_LIBS = $(FAST_LIBS) $(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_fast.lib
 TOP_FINAL = $(foreach suffix,odb v def spef gds,$(TOP_BUILD)/final.$(suffix))
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_FILES = $(TOP_VIEWS)/boldo_sce.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/boldo_sce_$(corner).lib)
 fanout = cd $(BOLDO_ROOT) && FANOUT_DB=$(1) FANOUT_REPORT=$(2) openroad -no_init -no_splash -exit scripts/fanout.tcl
 
 top-clone: $(TOP_BUILD)/5_1_clone.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-final top-gds: $(TOP_FINAL)
+top-views: $(TOP_VIEW_FILES)
 
 # Loads of the broadcast, issue and skip registers before and after cloning.
 # Only the second report must pass.
@@ -24,10 +27,10 @@ $(TOP_BUILD)/5_1_clone.odb: $(TOP_BUILD)/5_place.odb $(STAMPS)/top_clone
 	$(call fanout,$@,$(TOP_BUILD)/reports/fanout.clone.txt)
 
 # The tree is built again whenever the tile's views change, as they do when
-# the tile's back end writes its routed views over the placed abstract. The
-# tree and the shift mode's hold repair take one session, the functional
-# repair another.
-$(eval $(call stamp_rule,top_cts,$(BOLDO_ROOT)/flow/boldo_sce/cts.tcl $(TILE_ABSTRACT)))
+# the tile's routed views replace an earlier set. The tree and the shift
+# mode's hold repair take one session, the functional repair another.
+$(eval $(call stamp_rule,top_cts,$(BOLDO_ROOT)/flow/boldo_sce/cts.tcl $(TILE_VIEW_FILES)))
+$(STAMPS)/top_cts: $(TILE_VIEW_FILES)
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_1_clone.odb $(STAMPS)/top_cts
 	$(call run_stage,boldo_sce,flow/boldo_sce/cts.tcl,6_1_tree,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_CTS_STEP=tree)
 	$(call run_stage,boldo_sce,flow/boldo_sce/cts.tcl,6_cts,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_CTS_STEP=func)
@@ -38,8 +41,19 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(STAMPS)/top_route
 	$(call run_stage,boldo_sce,flow/boldo_sce/route.tcl,7_route,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
 	cp $(TOP_BUILD)/reports/route.png $(BOLDO_ROOT)/runs/boldo_sce-route.png
 
-# The tile's own layout goes into the top's GDS
+# The tile's own layout goes into the top's GDS. The fanout report is written
+# here but judged by check-fanout-final, so that a miss does not stop the
+# stages and checks after this one.
 $(eval $(call stamp_rule,top_finish,$(BOLDO_ROOT)/flow/boldo_sce/finish.tcl))
 $(TOP_FINAL) &: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
 	$(call run_stage,boldo_sce,flow/boldo_sce/finish.tcl,8_finish,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TILE_GDS=$(BUILD)/boldo_tile/final.gds BOLDO_TILE_LEF=$(TILE_VIEWS)/boldo_tile.lef)
-	$(call fanout,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/reports/fanout.final.txt)
+	-$(call fanout,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/reports/fanout.final.txt)
+
+# Hand-off views, one corner a session, each with the tile's view of that
+# corner. The memories have a typical view only, which every corner takes.
+$(eval $(call stamp_rule,top_views,$(BOLDO_ROOT)/flow/boldo_sce/views.tcl))
+$(TOP_VIEW_FILES) &: $(TOP_FINAL) $(STAMPS)/top_views
+	@mkdir -p $(TOP_VIEWS)
+	$(call run_stage,boldo_sce,flow/boldo_sce/views.tcl,9_views_slow,$(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_slow.lib,BOLDO_CORNER=slow)
+	$(call run_stage,boldo_sce,flow/boldo_sce/views.tcl,9_views_typical,$(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_typical.lib,BOLDO_CORNER=typical,$(TYPICAL_LIBS))
+	$(call run_stage,boldo_sce,flow/boldo_sce/views.tcl,9_views_fast,$(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_fast.lib,BOLDO_CORNER=fast,$(FAST_LIBS))

@@ -2,6 +2,10 @@ include = ["signoff/boldo_sce.limits.toml", "signoff/boldo_sce.power.toml"]
 design = "design.json"
 patience = 4
 
+# The tile's views: routed by default, the placed abstract in CI's early run
+[vars]
+tile_views = "build/boldo_tile/views"
+
 [files]
 synth = "build/boldo_sce/1_synth.v"
 odb = "build/boldo_sce/final.odb"
@@ -31,9 +35,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # Hardened tile
 [[macro]]
 name = "boldo_tile"
-lef = "build/boldo_tile/views/boldo_tile.lef"
+lef = "$tile_views/boldo_tile.lef"
 gds = "build/boldo_tile/final.gds"
-lib = { slow = "build/boldo_tile/views/boldo_tile_slow.lib", typical = "build/boldo_tile/views/boldo_tile_typical.lib", fast = "build/boldo_tile/views/boldo_tile_fast.lib" }
+lib = { slow = "$tile_views/boldo_tile_slow.lib", typical = "$tile_views/boldo_tile_typical.lib", fast = "$tile_views/boldo_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

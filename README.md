@@ -62,14 +62,25 @@ with its coverage and mutants, takes the tile through placement, runs
 `signoff --early` on both levels and holds the placed tile to its floorplan
 and scan targets. A trial in a fresh clone took about 15 minutes at 8 threads.
 
-Other targets: `make tile-place` and `make top-place` (the flow stages up to
-placement, with each stage's database under build/), `make tile-final` and
-`make tile-views` (the tile's routed database, GDS, LEF and Liberty, in
-flow/backend.mk), the top's back-end stages in flow/top_backend.mk (written,
-not yet run through), `make bench-columns2` (the bench with
-two columns), `make cases` (regenerate tests/cases from the model). build/
-may be a link to a cache folder; every result is rebuilt from the committed
-files.
+Other targets:
+
+| target | result |
+| --- | --- |
+| `make tile-place`, `make top-place` | the flow stages up to placement, each stage's database under build/ |
+| `make tile-final`, `make tile-views` | the tile's routed database and GDS, and its LEF and Liberty at the slow, typical and fast corners |
+| `make top-final`, `make top-views` | the same for the top (flow/top_backend.mk, not yet run through) |
+| `make handoff` (or `handoff-tile`, `handoff-top`) | GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes in build/handoff/LEVEL/, with a manifest of SHA-256 sums and the commit |
+| `make signoff` | both levels rebuilt to GDS where needed, `signoff` on each, then our own checks on the final netlists, with one summary line a check |
+| `make check-four-state-final`, `check-latency-final`, `check-scan-final`, `check-fanout-final`, `check-vt-final`, `check-flat-timing` | each of those own checks alone |
+| `make bench-columns2` | the bench with two columns |
+| `make cases` | regenerate tests/cases from the model |
+
+`make signoff` runs every check even after one has failed, and succeeds
+only when both levels give SIGNOFF PASS and every own check passes. The top
+is built on the tile's routed views. `make ci` builds it on an abstract of
+the placed tile instead (`TILE_VIEW_SOURCE=placed`), since CI never routes,
+and a change between the two redoes the top from synthesis. build/ may be a
+link to a cache folder; every result is rebuilt from the committed files.
 
 ## Layout of the repository
 
