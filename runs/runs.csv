@@ -16,3 +16,6 @@ finish-1,2026-12-20,819304d-dirty,boldo_tile,finish,12.5,0.0,2.7,,,3669.7,"fill,
 signoff-1,2026-12-20,01191fb-dirty,boldo_tile,sign-off,6.1,0.0,6.4,,0,3669.7,"stopped on configuration: memory models, unread inputs"
 signoff-2,2026-12-20,01191fb-dirty,boldo_tile,sign-off,6.1,0.0,6.4,,0,3669.7,"FAIL, gatesim only (bench counts result beats in reset); IR 0.33%, 8.26 mW"
 signoff-3,2026-12-20,486d289,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF PASS, 27 checks; IR 0.33%, 8.26 mW"
+clone-1,2026-12-20,396776e,boldo_sce,register cloning,-40.7,-126.3,,,,8085.5,"ideal clocks; 433 copies, 705 buffers removed; most loads after 24"
+cts-5,2026-12-20,d287511,boldo_sce,clock tree,-69.0,-2894.4,11.0,,,9050.8,"scan_in into the west tiles at the port budget; 4,961 hold buffers, 1,256 clock buffers"
+route-3,2026-12-21,d287511,boldo_sce,global route,,,,20054,,9050.8,"stopped: 52% utilization, bands and center full; five rounds, adjustment 0.25"
