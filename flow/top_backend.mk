@@ -2,7 +2,7 @@
 
 ROUTE_THREADS ?= 8
 
-.PHONY: top-clone top-cts top-route top-final top-gds top-views
+.PHONY: top-clone top-cts top-route top-eco top-final top-gds top-views
 
 TOP_BUILD = $(BUILD)/boldo_sce
 TOP_FAST_LIBS = $(FAST_LIBS) $(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_fast.lib
@@ -14,6 +14,7 @@ fanout = cd $(BOLDO_ROOT) && FANOUT_DB=$(1) FANOUT_REPORT=$(2) openroad -no_init
 top-clone: $(TOP_BUILD)/5_1_clone.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-eco: $(TOP_BUILD)/7_1_eco.odb
 top-final top-gds: $(TOP_FINAL)
 top-views: $(TOP_VIEW_FILES)
 
@@ -41,11 +42,17 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(STAMPS)/top_route
 	$(call run_stage,boldo_sce,flow/boldo_sce/route.tcl,7_route,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
 	cp $(TOP_BUILD)/reports/route.png $(BOLDO_ROOT)/runs/boldo_sce-route.png
 
+# Timing ECO on the routed database. It reroutes only the nets whose pins
+# changed or moved, and skips detailed routing when there are none.
+$(eval $(call stamp_rule,top_eco,$(BOLDO_ROOT)/flow/boldo_sce/eco.tcl))
+$(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_eco
+	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
+
 # The tile's own layout goes into the top's GDS. The fanout report is written
 # here but judged by check-fanout-final, so that a miss does not stop the
 # stages and checks after this one.
 $(eval $(call stamp_rule,top_finish,$(BOLDO_ROOT)/flow/boldo_sce/finish.tcl))
-$(TOP_FINAL) &: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
+$(TOP_FINAL) &: $(TOP_BUILD)/7_1_eco.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
 	$(call run_stage,boldo_sce,flow/boldo_sce/finish.tcl,8_finish,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TILE_GDS=$(BUILD)/boldo_tile/final.gds BOLDO_TILE_LEF=$(TILE_VIEWS)/boldo_tile.lef)
 	-$(call fanout,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/reports/fanout.final.txt)
 
