@@ -695,8 +695,13 @@ with 17 chains at the top.
 
 * Each tile has two chains, ``scan_in[i]`` to ``scan_out[i]``.
 * Top chain 2t + i (0 to 15) runs from ``scan_in[2t+i]`` through tile t's
-  chain i and then through one sixteenth of the top's ``clk`` registers to
-  ``scan_out[2t+i]``.
+  chain i and one sixteenth of the top's ``clk`` registers to
+  ``scan_out[2t+i]``. The top registers are taken by location as a
+  horizontal stripe. The stripe's easternmost register comes first, next to
+  the east scan pins, then the tile, then the rest of the stripe from west to
+  east. A west tile's chain head is over 600 um from the scan pins, and that
+  wire missed the 425 ps ``scan_in`` budget in ``func`` by 147 ps at
+  placement. From a register it has a whole cycle.
 * Chain 16 holds the ``reg_clk`` registers.
 * Synchronizer flops (``boldo_sync`` and the first two flops of
   ``boldo_reset_sync``) are on no chain.

@@ -169,9 +169,9 @@ $(eval $(call stamp_rule,top_pdn,$(BOLDO_ROOT)/flow/boldo_sce/pdn.tcl))
 $(BUILD)/boldo_sce/4_pdn.odb: $(BUILD)/boldo_sce/3_scan.odb $(STAMPS)/top_pdn
 	$(call run_stage,boldo_sce,flow/boldo_sce/pdn.tcl,4_pdn,$(TOP_LIBS))
 
-$(eval $(call stamp_rule,top_place,$(BOLDO_ROOT)/flow/place.tcl $(BOLDO_ROOT)/flow/boldo_sce/chains.tcl))
+$(eval $(call stamp_rule,top_place,$(BOLDO_ROOT)/flow/boldo_sce/place.tcl $(BOLDO_ROOT)/flow/boldo_sce/chains.tcl $(BOLDO_ROOT)/flow/common.tcl))
 $(BUILD)/boldo_sce/5_place.odb: $(BUILD)/boldo_sce/4_pdn.odb $(STAMPS)/top_place
-	$(call run_stage,boldo_sce,flow/place.tcl,5_place,$(TOP_LIBS))
+	$(call run_stage,boldo_sce,flow/boldo_sce/place.tcl,5_place,$(TOP_LIBS))
 
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(BUILD)/boldo_tile/5_place.odb $(BUILD)/boldo_sce/5_place.odb

@@ -1,9 +1,14 @@
 # boldo_sce scan chains: seventeen, by location after global placement
 
-# Chain 2t+i leaves tile t's chain i and runs on through one sixteenth of the
-# top's clk flops. Those are cut into sixteen horizontal stripes, each swept
-# west to east, so that every chain ends near its scan_out pin on the east
-# edge. North stripes go to north-row tiles. Chain 16 holds the reg_clk flops.
+# Chain 2t+i runs through tile t's chain i and one sixteenth of the top's clk
+# flops. Those are cut into sixteen horizontal stripes, each swept west to
+# east, so that every chain ends near its scan_out pin on the east edge. North
+# stripes go to north-row tiles. Chain 16 holds the reg_clk flops.
+#
+# The stripe's easternmost flop comes first, ahead of the tile. The scan_in
+# pins are on the east edge, and a west tile's chain head is over 600 um
+# away, too far for the scan_in port budget in functional mode (-147 ps at
+# placement). From a register, that wire has a whole cycle.
 set block [ord::get_db_block]
 set core_flops {}
 set register_flops {}
@@ -47,6 +52,59 @@ foreach entry $chains {
   foreach member [lsort -integer -index 0 $members] {
     lappend ordered [lindex $member 2]
   }
+
+  # Head flop between the scan_in pin and the tile
+  set head [lindex $ordered end]
+  set ordered [lrange $ordered 0 end-1]
+  # The tile's input is fed from the scan_in pin, through buffers that
+  # timing-driven placement may have added, or, once stitched, from the last
+  # head flop. Buffers that fed the tile alone are removed. The new head takes
+  # the port's net, or its port buffer's output, from the last head.
+  set tile_input [$tile findITerm "scan_in\[$part\]"]
+  set net [$tile_input getNet]
+  $tile_input disconnect
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+    set port_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      error "chains: scan_in\[$chain\] reaches [[$iterm getInst] getName] besides a chain head"
+    }
+    $iterm disconnect
+  }
+  set head_input [$head findITerm SI]
+  $head_input disconnect
+  $head_input connect $port_net
+  set head_output [$head findITerm QN]
+  if {[$head_output getNet] eq "NULL"} {
+    $head_output connect [odb::dbNet_create $block "tile_scan_in_$chain"]
+  }
+  $tile_input connect [$head_output getNet]
+
   stitch_chain [$tile_output getNet] $ordered "scan_out\[$chain\]"
   puts "scan chain $chain: tile [$tile getName], stripe $stripe, [llength $ordered] top flops"
   incr stripe

@@ -200,6 +200,23 @@ set report [open $reports/clone.rpt w]
 puts $report "level                $level"
 puts $report [format "%-52s %6s %6s %7s %8s" register loads copies removed "most now"]
 
+# Chain ends
+# A copy of a scan flop is a scan flop, and the scan check wants every one on
+# a chain and the top's clk flops spread evenly over chains 0 to 15, so the
+# chains are stitched again after cloning. Each chain's end is first tied low
+# at its port buffer, as the stitching expects to find it, and so that no
+# cloned register's tree reaches a scan_out port.
+for {set chain 0} {$chain < 17} {incr chain} {
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  set input [$buffer findITerm A]
+  $input disconnect
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "scan_out_${chain}_tie"]
+  set tie_net [odb::dbNet_create $block "scan_out_${chain}_tie"]
+  [$tie findITerm L] connect $tie_net
+  $input connect $tie_net
+}
+
 # Cloning
 # The tree behind the register goes, its loads are cut into groups of at most
 # 24 by location, and each group gets its own copy at the group's centroid.
@@ -277,21 +294,7 @@ foreach flop $registers {
 }
 
 # Scan chains
-# A copy of a scan flop is a scan flop, and the scan check wants every one on
-# a chain and the top's clk flops spread evenly over chains 0 to 15. The
-# chains are therefore stitched again by the placement's own script. Each
-# chain's end is first tied low again at its port buffer, as the script
-# expects to find it.
-for {set chain 0} {$chain < 17} {incr chain} {
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set buffer [[lindex [$port_net getITerms] 0] getInst]
-  set input [$buffer findITerm A]
-  $input disconnect
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "scan_out_${chain}_tie"]
-  set tie_net [odb::dbNet_create $block "scan_out_${chain}_tie"]
-  [$tie findITerm L] connect $tie_net
-  $input connect $tie_net
-}
+# The placement's own script stitches the chains again, copies included.
 source $::env(BOLDO_ROOT)/flow/$level/chains.tcl
 
 # The script takes chain 16 from the scan_in[16] pin itself, which already

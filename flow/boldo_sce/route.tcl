@@ -70,7 +70,10 @@ set global [slack_line "global route"]
 
 # Repair on global-route parasitics
 global_route -start_incremental
-repair_design
+# No wire runs over 120 um without a buffer. The tile's Liberty view puts no
+# slew limit on its inputs, so the scan head's 600 um wire into a west tile
+# (2.5 ns slew at the clone stage) is no electrical violation for the repair.
+repair_design -max_wire_length 120
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
