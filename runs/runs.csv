@@ -21,6 +21,6 @@ cts-5,2026-12-20,d287511,boldo_sce,clock tree,-69.0,-2894.4,11.0,,,9050.8,"scan_
 route-3,2026-12-21,d287511,boldo_sce,global route,,,,20054,,9050.8,"stopped: 52% utilization, bands and center full; five rounds, adjustment 0.25"
 cts-6,2026-12-21,1d2e828,boldo_sce,clock tree,-171.8,-676.7,11.4,,,9114.0,"40%; scan_in into the west tiles at the port budget"
 route-4,2026-12-21,1d2e828,boldo_sce,global route,,,,12812,,9114.0,"stopped: 40%, control logic spread into the west band; five rounds"
-place-5,2026-12-21,1d2e828-dirty,boldo_sce,placement,25.3,0.0,,,,7891.4,"density from the center column's control logic (43.6%); chain heads at the east end"
-clone-2,2026-12-21,1d2e828-dirty,boldo_sce,register cloning,-173.6,-344.3,,,,8049.2,"ideal clocks; chain heads' 600 um wires not yet buffered; 433 copies"
-cts-7,2026-12-21,1d2e828-dirty,boldo_sce,clock tree,0.6,0.0,10.1,,,8996.3,"4,696 hold buffers, 1,246 clock buffers"
+place-5,2026-12-21,ebc0781,boldo_sce,placement,25.3,0.0,,,,7891.4,"density from the center column's control logic (43.6%); chain heads at the east end"
+clone-2,2026-12-21,ebc0781,boldo_sce,register cloning,-173.6,-344.3,,,,8049.2,"ideal clocks; chain heads' 600 um wires not yet buffered; 433 copies"
+cts-7,2026-12-21,ebc0781,boldo_sce,clock tree,0.6,0.0,10.1,,,8996.3,"4,696 hold buffers, 1,246 clock buffers"
