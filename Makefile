@@ -67,6 +67,7 @@ early-top: $(BUILD)/boldo_sce/1_synth.odb
 # Own checks that need no layout, each also run on a bad input
 own-checks: vt-share
 	scripts/four_state.sh rtl
+	tests/cases/flat_timing/run.sh
 
 # Continuous integration: function in the background, the tile's flow to
 # placement beside it. CI never routes, so the top is synthesized on the
