@@ -24,3 +24,4 @@ route-4,2026-12-21,1d2e828,boldo_sce,global route,,,,12812,,9114.0,"stopped: 40%
 place-5,2026-12-21,ebc0781,boldo_sce,placement,25.3,0.0,,,,7891.4,"density from the center column's control logic (43.6%); chain heads at the east end"
 clone-2,2026-12-21,ebc0781,boldo_sce,register cloning,-173.6,-344.3,,,,8049.2,"ideal clocks; chain heads' 600 um wires not yet buffered; 433 copies"
 cts-7,2026-12-21,ebc0781,boldo_sce,clock tree,0.6,0.0,10.1,,,8996.3,"4,696 hold buffers, 1,246 clock buffers"
+route-5,2026-12-21,ebc0781,boldo_sce,global route,,,,1548,,8996.3,"stopped after 19 extra rounds: map buffers' pin channel; five rounds, adjustment 0.25"

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 open_stage 7_route.odb
 set_max_fanout 24 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.15
 
 set block [ord::get_db_block]
 

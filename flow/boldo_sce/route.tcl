@@ -46,7 +46,13 @@ proc overflow {log} {
 # Signals stay on M7 and below, M8 and M9 carry the power mesh. The clock
 # stays on M4 to M7, as the floorplan set it.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Layer adjustment
+# At 0.25 the global router was still removing overflow after 19 extra rounds
+# (1,548 after five), all of it in the pin channel between the two
+# neighbour-map buffers, whose 512 read data bits leave an 8.6 um channel,
+# while the die as a whole used 26% of its tracks (runs/boldo_sce-route-3.rst).
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # Clock nets on default rules
 # A tree built with the double-spacing rule on its nets sent the global
