@@ -159,12 +159,11 @@ proc by_master {name} {
 }
 
 # A pair whose pin edges share one channel: the west one mirrored, the east one not
-proc check_pair {what west east} {
-  global channel_limit
+proc check_pair {what west east limit} {
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
     miss "$what [$west getName] [$west getOrient], [$east getName] [$east getOrient]: wanted MY then R0"
-  } elseif {$gap <= 0 || $gap > $channel_limit} {
+  } elseif {$gap <= 0 || $gap > $limit} {
     miss "$what [$west getName] and [$east getName] share a channel of [format %.2f $gap] um"
   } else {
     pass "$what [$west getName] MY, [$east getName] R0, channel [format %.2f $gap] um"
@@ -226,9 +225,9 @@ if {$level eq "boldo_sce"} {
   if {[llength $maps] != 2 || [llength $weights] != 2 || [llength $banks] != 8} {
     miss "memories: [llength $maps] map, [llength $weights] weight and [llength $banks] feature buffers"
   } else {
-    check_pair "map buffers" {*}$maps
+    check_pair "map buffers" {*}$maps 25.0
     for {set pair 0} {$pair < 4} {incr pair} {
-      check_pair "bank pair $pair" [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]]
+      check_pair "bank pair $pair" [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] $channel_limit
     }
     # Weight buffers at the column's ends, pins facing in
     lassign $weights west east
