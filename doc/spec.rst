@@ -1021,6 +1021,17 @@ the budget only bounds the tile's side. In ``func`` the top's side of
 clock gating).
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 9348382, its last change (the register port's
+core copy). The first full pass of both levels asked for no further RTL
+change: the top's routing and timing misses were met in the floorplan,
+placement, scan stitching and routing scripts (runs/boldo_sce-route-1.rst to
+runs/boldo_sce-route-3.rst). From
+the freeze on, a change to rtl/ or design.json needs a reason from a report,
+a review finding or a failing test, named in its commit message.
+
 Targets
 =======
 
