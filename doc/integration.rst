@@ -4,8 +4,9 @@ Boldo-SCE integration notes
 
 Boldo-SCE is a hard macro for one of the sixteen engine strips of the die. Its
 north edge faces the neighbor-map builder and its south edge the network port.
-Its outline is 648.0 x 129.6 um (5:1), as the first floorplan derived it
-from the synthesized areas. Inside it are eight copies of the hardened tile and twelve SRAMs,
+Its outline is 683.1 x 136.62 um (5:1), derived from the synthesized areas
+at 40% top utilization, the figure that the first global routes led to
+(runs/boldo_sce-route-1.rst). Inside it are eight copies of the hardened tile and twelve SRAMs,
 whose timing rests on typical-only Liberty views, so every figure that depends
 on them is an estimate.
 
