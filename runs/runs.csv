@@ -25,3 +25,6 @@ place-5,2026-12-21,ebc0781,boldo_sce,placement,25.3,0.0,,,,7891.4,"density from 
 clone-2,2026-12-21,ebc0781,boldo_sce,register cloning,-173.6,-344.3,,,,8049.2,"ideal clocks; chain heads' 600 um wires not yet buffered; 433 copies"
 cts-7,2026-12-21,ebc0781,boldo_sce,clock tree,0.6,0.0,10.1,,,8996.3,"4,696 hold buffers, 1,246 clock buffers"
 route-5,2026-12-21,ebc0781,boldo_sce,global route,,,,1548,,8996.3,"stopped after 19 extra rounds: map buffers' pin channel; five rounds, adjustment 0.25"
+place-6,2026-12-21,507913e,boldo_sce,placement,29.2,0.0,,,,7888.9,"24 um map channel; 8 threads from here"
+clone-3,2026-12-21,507913e,boldo_sce,register cloning,-179.5,-346.5,,,,8047.1,"ideal clocks; chain heads' wires not yet buffered; 433 copies"
+cts-8,2026-12-21,507913e,boldo_sce,clock tree,0.6,0.0,10.6,,,9086.5,"5,015 hold buffers, 1,233 clock buffers"

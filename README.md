@@ -47,7 +47,7 @@ estimates.
 The project needs the installed sign-off command `signoff` (the project's
 sign-off: only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts
 with its ASAP7 platform in `$FLOW_HOME` (default /opt/orfs/flow), OpenROAD,
-Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.
+OpenSTA (`sta`, for the flat timing check), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.
 Nothing from the kit or the platform is copied into this repository.
 
 ## Use
