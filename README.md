@@ -10,27 +10,29 @@ offsets, and returns 64 requantized output points. It is built as two levels:
 result collection. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![boldo_sce placed, 648 x 129.6 um](runs/boldo_sce-place.png)
+![boldo_sce placed, 683.1 x 136.6 um](runs/boldo_sce-place.png)
 
 **Status: not signed off.** `boldo_tile` has passed its whole sign-off run
 (SIGNOFF PASS, 27 checks, commit 486d289, runs/boldo_tile-signoff-2.rst). The
-top is placed with no negative slack at the slow corner, and its clock tree
-and routing are in progress, so the top has had no whole `signoff` run and
-the design as a whole is not signed off. Open items are listed in
-[signoff/pending](signoff/pending).
+top has been placed, cloned and given its clock tree with no negative slack
+at either corner, and its global route has no overflow
+(runs/boldo_sce-route-4.rst). Its detailed routing, finishing and its whole
+`signoff` run are the next steps, so the design as a whole is not signed
+off. The RTL is frozen at commit 9348382 (see the specification's RTL freeze
+section). Open items are listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile routed: +6.1 ps setup, +6.4 ps hold (sign-off); top placed: +1.1 ps, ideal clocks | boldo_tile sign-off, 486d289; runs.csv place-3, 78de77d |
+| core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile routed: +6.1 ps setup, +6.4 ps hold (sign-off); top after the clock tree: +0.6 ps setup, +10.6 ps hold (flow estimate) | boldo_tile sign-off, 486d289; runs.csv cts-8, 507913e |
 | dense output tile | at most 13,824 issue cycles | 13,824 | bench `test=workload` on RTL, 486d289 |
 | pass changeover | stated in the specification | 271 cycles (pass period 14,095) | bench `test=workload`, 486d289 |
 | feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py, top synthesized netlist with the tile's final netlist, 486d289 |
 | tile cells (planned 24,000) | sign-off size | 23,250 synthesized, 26,192 final | runs/synthesis-1.rst, tile sign-off |
 | top cells (planned 17,000) | sign-off size: 1.5 x 34,000 logic cells | 56,485, 49,584 without buffers and ties | runs/synthesis-1.rst, c8b45ea |
-| utilization | tile 58%, top 52% | 58.0%, 52.4% after placement | flow reports, 78de77d |
-| outline | 5:1, one tile outline | die 648.0 x 129.6 um, tile 115.56 x 52.92 um | floorplan reports, 78de77d |
+| utilization | tile 58%, top 52% at the start | tile 58.0%; top sized for 40% since its first global route, 40.7% after placement | flow reports, 507913e; runs/boldo_sce-route-1.rst |
+| outline | 5:1, one tile outline | die 683.1 x 136.62 um, tile 115.56 x 52.92 um | floorplan reports, 507913e |
 | layers | tile M6, top M7, power M8 and M9 | tile: nothing above M6 (sign-off routing) | boldo_tile sign-off, 486d289 |
 | static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top not run | boldo_tile sign-off, 486d289 |
 | SLVT share | at most 35% per level | tile 24.9% (final), top 16.8% (synthesized) | scripts/vt_share.py |
