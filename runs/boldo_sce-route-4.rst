@@ -25,4 +25,18 @@ repair, then 764 hold buffers) brought it back::
     repaired        slow setup    1.3 ps  hold    7.8 ps  fast setup  177.5 ps  hold   -1.1 ps  tns 0.0 ps
 
 The first pass of detailed routing ended with about 14,000 violations, which
-the later passes work down.
+the later passes worked down to none.
+Detailed routing took 35.9 minutes on 8 threads and ended with no
+violation. On the extracted parasitics of the routed top::
+
+    extracted       slow setup  -14.1 ps  hold   14.2 ps  fast setup  204.5 ps  hold  -14.9 ps  tns -224.4 ps
+    detailed routing     35.9 min on 8 threads, 0 violations
+    cell area            9470.5 um2
+
+.. image:: boldo_sce-route.png
+
+The worst hold paths at the fast corner run from the spine's stage-2
+registers into the tiles beside them (``out_select_stage2_q`` into
+``u_tile_0``, -14.9 ps). These and the setup misses are left to the ECO
+stage, which repairs on the extracted parasitics and reroutes only what it
+changes.

@@ -28,4 +28,4 @@ route-5,2026-12-21,ebc0781,boldo_sce,global route,,,,1548,,8996.3,"stopped after
 place-6,2026-12-21,507913e,boldo_sce,placement,29.2,0.0,,,,7888.9,"24 um map channel; 8 threads from here"
 clone-3,2026-12-21,507913e,boldo_sce,register cloning,-179.5,-346.5,,,,8047.1,"ideal clocks; chain heads' wires not yet buffered; 433 copies"
 cts-8,2026-12-21,507913e,boldo_sce,clock tree,0.6,0.0,10.6,,,9086.5,"5,015 hold buffers, 1,233 clock buffers"
-route-6,2026-12-21,507913e,boldo_sce,global route,1.3,0.0,7.8,0,,,"0 overflow after 8 extra rounds at 0.15; repaired on global-route parasitics; fast hold -1.1 ps"
+route-6,2026-12-21,507913e,boldo_sce,routing,-14.1,-224.4,-14.9,0,0,9470.5,"extracted; 0 overflow after 8 extra rounds at 0.15; detailed routing 35.9 min on 8 threads"
