@@ -94,12 +94,24 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
     incr touched
   }
 }
-puts "eco: $touched routed nets lose their wires"
+
+# Every signal net is routed again on its global-route guides when any has
+# changed. With only the changed nets' wires taken off, the router stopped
+# on a pin left without an access point on a net the repair had not touched
+# (DRT-1231, u_load/parameters[416] SE, runs/boldo_sce-eco-1.rst).
+if {$touched} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: $touched nets changed"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 
 # Detailed routing of the changed nets
@@ -139,7 +151,7 @@ set report [open $reports/eco.rpt w]
 puts $report "level                $level"
 puts $report $before
 puts $report $after
-puts $report "rerouted nets        $touched"
+puts $report "changed nets         $touched, every signal net routed again"
 puts $report [format "detailed routing     %.1f min on %d threads" $route_minutes $::env(BOLDO_ROUTE_THREADS)]
 puts $report [format "cell area            %.1f um2" [cell_area]]
 close $report
