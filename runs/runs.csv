@@ -30,3 +30,4 @@ clone-3,2026-12-21,507913e,boldo_sce,register cloning,-179.5,-346.5,,,,8047.1,"i
 cts-8,2026-12-21,507913e,boldo_sce,clock tree,0.6,0.0,10.6,,,9086.5,"5,015 hold buffers, 1,233 clock buffers"
 route-6,2026-12-21,507913e,boldo_sce,routing,-14.1,-224.4,-14.9,0,0,9470.5,"extracted; 0 overflow after 8 extra rounds at 0.15; detailed routing 35.9 min on 8 threads"
 eco-1,2026-12-21,507913e,boldo_sce,ECO,,,,0,,,"stopped: DRT-1231 on an untouched pin after 459 hold buffers and 21 repair buffers"
+signoff-4,2026-12-21,507913e,boldo_sce,sign-off,-13.1,,-14.9,0,,9470.5,"routed top before the ECO; gatesim, equiv, slack, electrical, clocks, ir open"

@@ -10,16 +10,17 @@ offsets, and returns 64 requantized output points. It is built as two levels:
 result collection. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![boldo_sce placed, 683.1 x 136.6 um](runs/boldo_sce-place.png)
+![boldo_sce routed, 683.1 x 136.6 um](runs/boldo_sce-route.png)
 
 **Status: not signed off.** `boldo_tile` has passed its whole sign-off run
 (SIGNOFF PASS, 27 checks, commit 486d289, runs/boldo_tile-signoff-2.rst). The
-top has been placed, cloned and given its clock tree with no negative slack
-at either corner, and its global route has no overflow
-(runs/boldo_sce-route-4.rst). Its detailed routing, finishing and its whole
-`signoff` run are the next steps, so the design as a whole is not signed
-off. The RTL is frozen at commit 9348382 (see the specification's RTL freeze
-section). Open items are listed in [signoff/pending](signoff/pending).
+top is routed with no violation (runs/boldo_sce-route-4.rst). A whole
+`signoff` run of the routed top before its timing ECO
+(runs/boldo_sce-signoff-1.rst) left gate-level simulation, equivalence of the
+tiles' scan inputs, slack, scan-enable slew, clock slew and IR drop open,
+and those are listed in [signoff/pending](signoff/pending). The design as a
+whole is not signed off. The RTL is frozen at commit 9348382 (see the
+specification's RTL freeze section).
 
 ## Targets and results
 
