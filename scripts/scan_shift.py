@@ -529,9 +529,10 @@ def check_arrangement(level, level_name, chains, children, tile_count):
             continue
         parts = chain["parts"]
         if index < 2 * tile_count:
+            # One top flop by the scan pins heads the chain, then the tile's chain
             wanted = f"u_tile_{index // 2}.scan_in[{index % 2}]"
-            if not parts or parts[0][0] != wanted:
-                chain["problems"].append(f"does not start with {wanted} (parts {parts})")
+            if len(parts) < 2 or list(parts[0]) != [TOP, 1] or parts[1][0] != wanted:
+                chain["problems"].append(f"does not start with one top flop and then {wanted} (parts {parts})")
             tiles = [part for part in parts if part[0] != TOP]
             if len(tiles) != 1:
                 chain["problems"].append(f"passes through {len(tiles)} tile chains")

@@ -32,9 +32,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Hardened tile
+# Hardened tile. Gate-level runs of the top take the tile's final netlist:
+# its RTL carries an overrun assertion that a random start trips before
+# reset has acted.
 [[macro]]
 name = "boldo_tile"
+model = ["build/boldo_tile/final.v"]
 lef = "$tile_views/boldo_tile.lef"
 gds = "build/boldo_tile/final.gds"
 lib = { slow = "$tile_views/boldo_tile_slow.lib", typical = "$tile_views/boldo_tile_typical.lib", fast = "$tile_views/boldo_tile_fast.lib" }
@@ -43,7 +46,7 @@ lib = { slow = "$tile_views/boldo_tile_slow.lib", typical = "$tile_views/boldo_t
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched in the layout"
+reason = "scan flops are swapped in and chains stitched in the layout, each top chain's head flop ahead of its tile"
 
 # Register port: the requested level and the answer level cross through
 # two-flop synchronizers, and address, data and read data are held while

@@ -48,22 +48,22 @@ module boldo_sce (clk,
  input [16:0] scan_in;
  output [16:0] scan_out;
 
- wire \tile_scan_out[0] ;
- wire \tile_scan_out[1] ;
- wire \tile_scan_out[2] ;
- wire \tile_scan_out[3] ;
- wire \tile_scan_out[4] ;
- wire \tile_scan_out[5] ;
- wire \tile_scan_out[6] ;
- wire \tile_scan_out[7] ;
- wire \tile_scan_out[8] ;
- wire \tile_scan_out[9] ;
- wire \tile_scan_out[10] ;
- wire \tile_scan_out[11] ;
- wire \tile_scan_out[12] ;
- wire \tile_scan_out[13] ;
- wire \tile_scan_out[14] ;
- wire \tile_scan_out[15] ;
+ wire \tile_scan_in[0] ;
+ wire \tile_scan_in[1] ;
+ wire \tile_scan_in[2] ;
+ wire \tile_scan_in[3] ;
+ wire \tile_scan_in[4] ;
+ wire \tile_scan_in[5] ;
+ wire \tile_scan_in[6] ;
+ wire \tile_scan_in[7] ;
+ wire \tile_scan_in[8] ;
+ wire \tile_scan_in[9] ;
+ wire \tile_scan_in[10] ;
+ wire \tile_scan_in[11] ;
+ wire \tile_scan_in[12] ;
+ wire \tile_scan_in[13] ;
+ wire \tile_scan_in[14] ;
+ wire \tile_scan_in[15] ;
  wire reset_tie;
  wire \u_core_reset/sync1_q ;
  wire \u_reg_reset/sync1_q ;
@@ -75,132 +75,132 @@ module boldo_sce (clk,
  TIEHIx1_ASAP7_75t_R reset_tie_cell (.H(reset_tie));
  boldo_tile u_tile_0 (.clk(clk),
     .scan_en(scan_en),
-    .scan_in({scan_in[1],
-    scan_in[0]}),
-    .scan_out({\tile_scan_out[1] ,
-    \tile_scan_out[0] }));
+    .scan_in({\tile_scan_in[1] ,
+    \tile_scan_in[0] }),
+    .scan_out({scan_out[1],
+    scan_out[0]}));
  boldo_tile u_tile_1 (.clk(clk),
     .scan_en(scan_en),
-    .scan_in({scan_in[3],
-    scan_in[2]}),
-    .scan_out({\tile_scan_out[3] ,
-    \tile_scan_out[2] }));
+    .scan_in({\tile_scan_in[3] ,
+    \tile_scan_in[2] }),
+    .scan_out({scan_out[3],
+    scan_out[2]}));
  boldo_tile u_tile_2 (.clk(clk),
     .scan_en(scan_en),
-    .scan_in({scan_in[5],
-    scan_in[4]}),
-    .scan_out({\tile_scan_out[5] ,
-    \tile_scan_out[4] }));
+    .scan_in({\tile_scan_in[5] ,
+    \tile_scan_in[4] }),
+    .scan_out({scan_out[5],
+    scan_out[4]}));
  boldo_tile u_tile_3 (.clk(clk),
     .scan_en(scan_en),
-    .scan_in({scan_in[7],
-    scan_in[6]}),
-    .scan_out({\tile_scan_out[7] ,
-    \tile_scan_out[6] }));
+    .scan_in({\tile_scan_in[7] ,
+    \tile_scan_in[6] }),
+    .scan_out({scan_out[7],
+    scan_out[6]}));
  boldo_tile u_tile_4 (.clk(clk),
     .scan_en(scan_en),
-    .scan_in({scan_in[9],
-    scan_in[8]}),
-    .scan_out({\tile_scan_out[9] ,
-    \tile_scan_out[8] }));
+    .scan_in({\tile_scan_in[9] ,
+    \tile_scan_in[8] }),
+    .scan_out({scan_out[9],
+    scan_out[8]}));
  boldo_tile u_tile_5 (.clk(clk),
     .scan_en(scan_en),
-    .scan_in({scan_in[11],
-    scan_in[10]}),
-    .scan_out({\tile_scan_out[11] ,
-    \tile_scan_out[10] }));
+    .scan_in({\tile_scan_in[11] ,
+    \tile_scan_in[10] }),
+    .scan_out({scan_out[11],
+    scan_out[10]}));
  boldo_tile u_tile_6 (.clk(clk),
     .scan_en(scan_en),
-    .scan_in({scan_in[13],
-    scan_in[12]}),
-    .scan_out({\tile_scan_out[13] ,
-    \tile_scan_out[12] }));
+    .scan_in({\tile_scan_in[13] ,
+    \tile_scan_in[12] }),
+    .scan_out({scan_out[13],
+    scan_out[12]}));
  boldo_tile u_tile_7 (.clk(clk),
     .scan_en(scan_en),
-    .scan_in({scan_in[15],
-    scan_in[14]}),
-    .scan_out({\tile_scan_out[15] ,
-    \tile_scan_out[14] }));
+    .scan_in({\tile_scan_in[15] ,
+    \tile_scan_in[14] }),
+    .scan_out({scan_out[15],
+    scan_out[14]}));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[0]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[0]),
-    .QN(scan_out[0]),
+    .QN(\tile_scan_in[0] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[0] ));
+    .SI(scan_in[0]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[1]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[1]),
-    .QN(scan_out[1]),
+    .QN(\tile_scan_in[1] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[1] ));
+    .SI(scan_in[1]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[2]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[2]),
-    .QN(scan_out[2]),
+    .QN(\tile_scan_in[2] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[2] ));
+    .SI(scan_in[2]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[3]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[3]),
-    .QN(scan_out[3]),
+    .QN(\tile_scan_in[3] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[3] ));
+    .SI(scan_in[3]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[4]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[4]),
-    .QN(scan_out[4]),
+    .QN(\tile_scan_in[4] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[4] ));
+    .SI(scan_in[4]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[5]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[5]),
-    .QN(scan_out[5]),
+    .QN(\tile_scan_in[5] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[5] ));
+    .SI(scan_in[5]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[6]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[6]),
-    .QN(scan_out[6]),
+    .QN(\tile_scan_in[6] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[6] ));
+    .SI(scan_in[6]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[7]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[7]),
-    .QN(scan_out[7]),
+    .QN(\tile_scan_in[7] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[7] ));
+    .SI(scan_in[7]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[8]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[8]),
-    .QN(scan_out[8]),
+    .QN(\tile_scan_in[8] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[8] ));
+    .SI(scan_in[8]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[9]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[9]),
-    .QN(scan_out[9]),
+    .QN(\tile_scan_in[9] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[9] ));
+    .SI(scan_in[9]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[10]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[10]),
-    .QN(scan_out[10]),
+    .QN(\tile_scan_in[10] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[10] ));
+    .SI(scan_in[10]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[11]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[11]),
-    .QN(scan_out[11]),
+    .QN(\tile_scan_in[11] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[11] ));
+    .SI(scan_in[11]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[12]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[12]),
-    .QN(scan_out[12]),
+    .QN(\tile_scan_in[12] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[12] ));
+    .SI(scan_in[12]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[13]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[13]),
-    .QN(scan_out[13]),
+    .QN(\tile_scan_in[13] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[13] ));
+    .SI(scan_in[13]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[14]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[14]),
-    .QN(scan_out[14]),
+    .QN(\tile_scan_in[14] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[14] ));
+    .SI(scan_in[14]));
  SDFHx1_ASAP7_75t_L \u_spine/stage_q[15]$_SDFF_PN0_  (.CLK(clk),
     .D(ld_data[15]),
-    .QN(scan_out[15]),
+    .QN(\tile_scan_in[15] ),
     .SE(scan_en),
-    .SI(\tile_scan_out[15] ));
+    .SI(scan_in[15]));
  DFFASRHQNx1_ASAP7_75t_L \u_core_reset/sync1_q$_DFF_PN0_  (.CLK(clk),
     .D(reset_tie),
     .QN(\u_core_reset/sync1_q ),
