@@ -22,3 +22,17 @@ this pin among the old wires. The ECO stage now takes the wires off every
 signal net once any net has changed, and routes them all again on their
 global-route guides. That costs a full detailed route (36 minutes at the
 route stage) in place of about ten.
+
+With every signal net routed again, the ECO stage (commit 1238380) ran
+through::
+
+    routed          slow setup  -14.1 ps  hold   14.2 ps  fast setup  204.5 ps  hold  -14.9 ps  tns -224.4 ps
+    extracted       slow setup  -11.2 ps  hold   11.8 ps  fast setup  205.1 ps  hold    0.1 ps  tns -22.3 ps
+    changed nets         1004, every signal net routed again
+    detailed routing     37.7 min on 8 threads
+
+The hold misses into the tiles are gone. Two setup paths remain at the slow
+corner, from the collector into the second neighbour-map buffer's write
+data (``wd_in[35]``). Each ends in a hold buffer (HB4xp67, 157 ps) that
+the memory's 50 ps hold time asked for, so setup and hold meet on the same
+pin there. That is the next timing work.

@@ -31,3 +31,5 @@ cts-8,2026-12-21,507913e,boldo_sce,clock tree,0.6,0.0,10.6,,,9086.5,"5,015 hold 
 route-6,2026-12-21,507913e,boldo_sce,routing,-14.1,-224.4,-14.9,0,0,9470.5,"extracted; 0 overflow after 8 extra rounds at 0.15; detailed routing 35.9 min on 8 threads"
 eco-1,2026-12-21,507913e,boldo_sce,ECO,,,,0,,,"stopped: DRT-1231 on an untouched pin after 459 hold buffers and 21 repair buffers"
 signoff-4,2026-12-21,507913e,boldo_sce,sign-off,-13.1,,-14.9,0,,9470.5,"routed top before the ECO; gatesim, equiv, slack, electrical, clocks, ir open"
+eco-2,2026-12-21,1238380,boldo_sce,ECO,-11.2,-22.3,0.1,0,0,9505.4,"extracted; every signal net routed again, 37.7 min on 8 threads; 459 hold buffers"
+finish-2,2026-12-21,1238380,boldo_sce,finish,-11.2,-22.3,0.1,,,9505.4,"fill, final files, GDS with the tile's layout; fanout at most 24"

@@ -29,18 +29,18 @@ specification's RTL freeze section).
 | core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile routed: +6.1 ps setup, +6.4 ps hold (sign-off); top after the clock tree: +0.6 ps setup, +10.6 ps hold (flow estimate) | boldo_tile sign-off, 486d289; runs.csv cts-8, 507913e |
 | dense output tile | at most 13,824 issue cycles | 13,824 | bench `test=workload` on RTL, 486d289 |
 | pass changeover | stated in the specification | 271 cycles (pass period 14,095) | bench `test=workload`, 486d289 |
-| feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py, top synthesized netlist with the tile's final netlist, 486d289 |
+| feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py, top's final netlist with the tile's final netlist, 1238380 |
 | tile cells (planned 24,000) | sign-off size | 23,250 synthesized, 26,192 final | runs/synthesis-1.rst, tile sign-off |
 | top cells (planned 17,000) | sign-off size: 1.5 x 34,000 logic cells | 56,485, 49,584 without buffers and ties | runs/synthesis-1.rst, c8b45ea |
 | utilization | tile 58%, top 52% at the start | tile 58.0%; top sized for 40% since its first global route, 40.7% after placement | flow reports, 507913e; runs/boldo_sce-route-1.rst |
 | outline | 5:1, one tile outline | die 683.1 x 136.62 um, tile 115.56 x 52.92 um | floorplan reports, 507913e |
 | layers | tile M6, top M7, power M8 and M9 | tile: nothing above M6 (sign-off routing) | boldo_tile sign-off, 486d289 |
 | static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top not run | boldo_tile sign-off, 486d289 |
-| SLVT share | at most 35% per level | tile 24.9% (final), top 16.8% (synthesized) | scripts/vt_share.py |
+| SLVT share | at most 35% per level | tile 24.9%, top 9.7% (final netlists) | scripts/vt_share.py, 1238380 |
 | bench, coverage, mutants | sign-off function checks | PASS | boldo_tile sign-off, 486d289 |
-| broadcast, issue, skip fanout | at most 24 loads after routing | not measured after routing yet | |
+| broadcast, issue, skip fanout | at most 24 loads after routing | at most 24 on the routed top (2,290 flops) | scripts/fanout.tcl, 1238380 |
 | scan shift through every chain | own check | tile: both chains of 1,669 flops shift cleanly on the final netlist; top: all 17 chains shift cleanly on the placed top | scripts/scan_shift.sh, b431c41 |
-| no unknown control output after reset | own check | passes on the RTL and on the resynthesized top with the tile's final netlist | scripts/four_state.sh, 9348382 |
+| no unknown control output after reset | own check | passes on the RTL; fails on the top's final netlist, where `scan_out[16]` (the `reg_clk` chain) is unknown for 7 core cycles while `reg_rst_n` is low | scripts/four_state.sh, 1238380 |
 
 Figures that rest on the fakeram Liberty views, which are typical-only, are
 estimates.
