@@ -33,3 +33,4 @@ eco-1,2026-12-21,507913e,boldo_sce,ECO,,,,0,,,"stopped: DRT-1231 on an untouched
 signoff-4,2026-12-21,507913e,boldo_sce,sign-off,-13.1,,-14.9,0,,9470.5,"routed top before the ECO; gatesim, equiv, slack, electrical, clocks, ir open"
 eco-2,2026-12-21,1238380,boldo_sce,ECO,-11.2,-22.3,0.1,0,0,9505.4,"extracted; every signal net routed again, 37.7 min on 8 threads; 459 hold buffers"
 finish-2,2026-12-21,1238380,boldo_sce,finish,-11.2,-22.3,0.1,,,9505.4,"fill, final files, GDS with the tile's layout; fanout at most 24"
+signoff-5,2026-12-21,1d5ff0b,boldo_sce,sign-off,-11.2,-22.3,-8.3,0,0,9362.6,"FAIL: stale pending rows (gatesim, drc, record); open equiv, rtl, ir, slack, clocks, electrical, levels; 187.6 mW"
