@@ -13,13 +13,13 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 ![boldo_sce routed, 683.1 x 136.6 um](runs/boldo_sce-route.png)
 
 **Status: not signed off.** `boldo_tile` has passed its whole sign-off run
-(SIGNOFF PASS, 27 checks, commit 486d289, runs/boldo_tile-signoff-2.rst). The
+(SIGNOFF PASS, 26 checks, commit acb4133, with the frozen RTL). The
 top is routed, through its timing ECO and finished to GDS, and its whole
 `signoff` run ended in SIGNOFF FAIL (runs/boldo_sce-signoff-2.rst). Gate-level
 simulation, DRC and LVS pass there. Open are 11 ps of setup and 8 ps of hold,
 the scan enable's slew, clock slew in the collector, IR drop, the tiles' scan
-inputs and four loader registers under equivalence, and the tile's run
-predating the last RTL change. All are listed in
+inputs and four loader registers under equivalence, and the tile's earlier run
+(486d289), which the top's run read and which predates the last RTL change. All are listed in
 [signoff/pending](signoff/pending). The RTL is frozen at commit 9348382 (see
 the specification's RTL freeze section).
 
