@@ -58,6 +58,9 @@ Our own checks on the same netlists:
      - pass, 8 cycles in all eight tiles, equal to the model
    * - SLVT share (scripts/vt_share.py)
      - pass, tile 24.9%, top 9.7%
+   * - scan shift (scripts/scan_shift.sh)
+     - pass, all 17 chains (2,336 flops at most, each headed by one top
+       flop) in 97 minutes of Icarus
    * - four-state (scripts/four_state.sh)
      - fail, ``scan_out[16]`` unknown at 7 core-clock samples while
        ``reg_rst_n`` is low

@@ -40,7 +40,7 @@ the specification's RTL freeze section).
 | SLVT share | at most 35% per level | tile 24.9%, top 9.7% (final netlists) | scripts/vt_share.py, 1238380 |
 | bench, coverage, mutants, gate-level runs | sign-off function checks | PASS at both levels | boldo_tile sign-off, 486d289; boldo_sce sign-off, 1d5ff0b |
 | broadcast, issue, skip fanout | at most 24 loads after routing | at most 24 on the routed top (2,290 flops) | scripts/fanout.tcl, 1238380 |
-| scan shift through every chain | own check | tile: both chains of 1,669 flops shift cleanly on the final netlist; top: all 17 chains shift cleanly on the placed top of b431c41; the run on the final top is in progress | scripts/scan_shift.sh |
+| scan shift through every chain | own check | tile: both chains of 1,669 flops shift cleanly on the final netlist; top: all 17 chains (2,336 flops at most) shift cleanly on the final netlist | scripts/scan_shift.sh, 1238380 |
 | flat timing across both levels | own check | fails: func setup -24.4 ps at SS on port paths (measured from a reference 30 ps later than the top's), hold -1.5 ps at FF inside tiles, shift hold -8.3 ps | scripts/flat_timing.sh, 1238380 |
 | no unknown control output after reset | own check | passes on the RTL; fails on the top's final netlist, where `scan_out[16]` (the `reg_clk` chain) is unknown for 7 core cycles while `reg_rst_n` is low | scripts/four_state.sh, 1238380 |
 
