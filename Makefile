@@ -51,9 +51,13 @@ docs:
 	  $(PYTHON) -m docutils --halt=warning $$file build/doc/$$(basename $$file .rst).html || exit 1; \
 	done
 
-# Sign-off of the bench, its coverage and mutants
-signoff-bench:
-	signoff run signoff/boldo_sce.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/bench
+# Sign-off of the bench, its coverage and mutants. These runs simulate no
+# gate-level netlist: the tile's synthesis netlist stands as its model, for
+# the port check alone.
+TILE_EARLY_MODEL = -D tile_model=build/boldo_tile/1_synth.v
+
+signoff-bench: $(BUILD)/boldo_tile/1_synth.odb
+	signoff run signoff/boldo_sce.toml --only lock,design,bench,mutants,coverage $(TILE_EARLY_MODEL) -j $(THREADS) --out build/signoff/bench
 
 # Constraints and taps of each level before routing
 early-tile: $(BUILD)/boldo_tile/5_place.odb
@@ -61,7 +65,7 @@ early-tile: $(BUILD)/boldo_tile/5_place.odb
 
 # The top's run reads the tile's views from the folder that it was built on
 early-top: $(BUILD)/boldo_sce/1_synth.odb
-	signoff run signoff/boldo_sce.toml --early build/boldo_sce/1_synth.v -D tile_views=$(patsubst $(BOLDO_ROOT)/%,%,$(TILE_VIEWS)) \
+	signoff run signoff/boldo_sce.toml --early build/boldo_sce/1_synth.v -D tile_views=$(patsubst $(BOLDO_ROOT)/%,%,$(TILE_VIEWS)) $(TILE_EARLY_MODEL) \
 	  -j $(THREADS) --out build/signoff/early-top
 
 # Own checks that need no layout, each also run on a bad input

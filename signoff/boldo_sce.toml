@@ -2,9 +2,12 @@ include = ["signoff/boldo_sce.limits.toml", "signoff/boldo_sce.power.toml"]
 design = "design.json"
 patience = 4
 
-# The tile's views: routed by default, the placed abstract in CI's early run
+# The tile's views: routed by default, the placed abstract in CI's early run.
+# The tile's model: its final netlist by default; early and bench-only runs,
+# which run no gate-level simulation, name its synthesis netlist.
 [vars]
 tile_views = "build/boldo_tile/views"
+tile_model = "build/boldo_tile/final.v"
 
 [files]
 synth = "build/boldo_sce/1_synth.v"
@@ -37,7 +40,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # reset has acted.
 [[macro]]
 name = "boldo_tile"
-model = ["build/boldo_tile/final.v"]
+model = ["$tile_model"]
 lef = "$tile_views/boldo_tile.lef"
 gds = "build/boldo_tile/final.gds"
 lib = { slow = "$tile_views/boldo_tile_slow.lib", typical = "$tile_views/boldo_tile_typical.lib", fast = "$tile_views/boldo_tile_fast.lib" }
