@@ -697,11 +697,14 @@ with 17 chains at the top.
 * Top chain 2t + i (0 to 15) runs from ``scan_in[2t+i]`` through tile t's
   chain i and one sixteenth of the top's ``clk`` registers to
   ``scan_out[2t+i]``. The top registers are taken by location as a
-  horizontal stripe. The stripe's easternmost register comes first, next to
-  the east scan pins, then the tile, then the rest of the stripe from west to
-  east. A west tile's chain head is over 600 um from the scan pins, and that
-  wire missed the 425 ps ``scan_in`` budget in ``func`` by 147 ps at
-  placement. From a register it has a whole cycle.
+  horizontal stripe, swept from west to east after the tile. Each tile chain
+  is entered through a head register, ``scan_head_q[2t+i]``, which takes
+  ``scan_in[2t+i]`` on both its data and its scan input and comes first in
+  the chain. A west tile's chain head is over 600 um from the scan pins on
+  the east edge, and that wire missed the 425 ps ``scan_in`` budget in
+  ``func`` by 147 ps at placement. From a register it has a whole cycle.
+  The head register stands in the RTL, so the tiles' ``scan_in`` pins have
+  the same driver in the RTL and in the netlist.
 * Chain 16 holds the ``reg_clk`` registers.
 * Synchronizer flops (``boldo_sync`` and the first two flops of
   ``boldo_reset_sync``) are on no chain.
@@ -1024,13 +1027,27 @@ clock gating).
 RTL freeze
 ==========
 
-The RTL is frozen at commit 9348382, its last change (the register port's
-core copy). The first full pass of both levels asked for no further RTL
-change: the top's routing and timing misses were met in the floorplan,
-placement, scan stitching and routing scripts (runs/boldo_sce-route-1.rst to
-runs/boldo_sce-route-3.rst). From
-the freeze on, a change to rtl/ or design.json needs a reason from a report,
-a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit 9348382, its last change then being the
+register port's core copy. The first full pass of both levels asked for no
+further RTL change: the top's routing and timing misses were met in the
+floorplan, placement, scan stitching and routing scripts
+(runs/boldo_sce-route-1.rst to runs/boldo_sce-route-3.rst). From the freeze
+on, a change to rtl/ or design.json needs a reason from a report, a review
+finding or a failing test, named in its commit message.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Scan head registers ``scan_head_q`` ahead of the tiles' ``scan_in``
+       pins (``boldo_sce``)
+     - The layout fed the tiles' ``scan_in`` pins from top registers that the
+       RTL did not connect there, so sign-off's equivalence found 16 macro
+       inputs different from the synthesized netlist (``equiv`` and ``rtl``,
+       run boldo_sce-signoff-2)
 
 Targets
 =======

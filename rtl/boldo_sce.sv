@@ -428,6 +428,16 @@ module boldo_sce (
     .wing_data       (wing_data)
   );
 
+  // Scan chain heads
+  // Each tile chain is entered through one top flop, which leads the top's
+  // chain in the layout. The scan_in pins are on the east edge, over 600 um
+  // from a west tile, and from a register that wire gets a whole cycle.
+  logic [15:0] scan_head_q;
+
+  always_ff @(posedge clk) begin
+    scan_head_q <= scan_in[15:0];
+  end
+
   // Tiles, west wing 0 to 3 and east wing 4 to 7
   boldo_tile u_tile_0 (
     .clk        (clk),
@@ -446,7 +456,7 @@ module boldo_sce (
     .out_valid  (tile_out_valid[0]),
     .out_data   (tile_out_data[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[1:0]),
+    .scan_in    (scan_head_q[1:0]),
     .scan_out   (tile_scan_out[0])
   );
 
@@ -467,7 +477,7 @@ module boldo_sce (
     .out_valid  (tile_out_valid[1]),
     .out_data   (tile_out_data[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:2]),
+    .scan_in    (scan_head_q[3:2]),
     .scan_out   (tile_scan_out[1])
   );
 
@@ -488,7 +498,7 @@ module boldo_sce (
     .out_valid  (tile_out_valid[2]),
     .out_data   (tile_out_data[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[5:4]),
+    .scan_in    (scan_head_q[5:4]),
     .scan_out   (tile_scan_out[2])
   );
 
@@ -509,7 +519,7 @@ module boldo_sce (
     .out_valid  (tile_out_valid[3]),
     .out_data   (tile_out_data[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:6]),
+    .scan_in    (scan_head_q[7:6]),
     .scan_out   (tile_scan_out[3])
   );
 
@@ -530,7 +540,7 @@ module boldo_sce (
     .out_valid  (tile_out_valid[4]),
     .out_data   (tile_out_data[4]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[9:8]),
+    .scan_in    (scan_head_q[9:8]),
     .scan_out   (tile_scan_out[4])
   );
 
@@ -551,7 +561,7 @@ module boldo_sce (
     .out_valid  (tile_out_valid[5]),
     .out_data   (tile_out_data[5]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[11:10]),
+    .scan_in    (scan_head_q[11:10]),
     .scan_out   (tile_scan_out[5])
   );
 
@@ -572,7 +582,7 @@ module boldo_sce (
     .out_valid  (tile_out_valid[6]),
     .out_data   (tile_out_data[6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[13:12]),
+    .scan_in    (scan_head_q[13:12]),
     .scan_out   (tile_scan_out[6])
   );
 
@@ -593,7 +603,7 @@ module boldo_sce (
     .out_valid  (tile_out_valid[7]),
     .out_data   (tile_out_data[7]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:14]),
+    .scan_in    (scan_head_q[15:14]),
     .scan_out   (tile_scan_out[7])
   );
 

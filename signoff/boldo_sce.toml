@@ -49,7 +49,7 @@ lib = { slow = "$tile_views/boldo_tile_slow.lib", typical = "$tile_views/boldo_t
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched in the layout, each top chain's head flop ahead of its tile"
+reason = "scan flops are swapped in and chains stitched in the layout, each tile chain entered from its head register"
 
 # Register port: the requested level and the answer level cross through
 # two-flop synchronizers, and address, data and read data are held while

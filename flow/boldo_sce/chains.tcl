@@ -5,10 +5,9 @@
 # east, so that every chain ends near its scan_out pin on the east edge. North
 # stripes go to north-row tiles. Chain 16 holds the reg_clk flops.
 #
-# The stripe's easternmost flop comes first, ahead of the tile. The scan_in
-# pins are on the east edge, and a west tile's chain head is over 600 um
-# away, too far for the scan_in port budget in functional mode (-147 ps at
-# placement). From a register, that wire has a whole cycle.
+# Each tile chain is entered through its head flop (scan_head_q in the RTL),
+# which comes first in the top's chain: its scan input takes the scan_in pin,
+# as its data input does. The tile keeps its functional connection.
 set block [ord::get_db_block]
 set core_flops {}
 set register_flops {}
@@ -18,9 +17,46 @@ foreach cell [all_registers -clock reg_clk -cells] {
     dict set register_flops $inst 1
   }
 }
+
+# Head flops, traced back from each tile's scan inputs through buffers and
+# inverters
+set heads [dict create]
+foreach name [instances_of boldo_tile] {
+  foreach part {0 1} {
+    set net [[[$block findInst $name] findITerm "scan_in\[$part\]"] getNet]
+    set head ""
+    while {$net ne "NULL" && $head eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match SDF* $master]} {
+        set head $driver
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$head eq ""} {
+      error "chains: $name/scan_in\[$part\] is not fed from a scan flop"
+    }
+    dict set heads "$name $part" $head
+  }
+}
+set head_flops [dict create]
+foreach head [dict values $heads] {
+  dict set head_flops $head 1
+}
+
 foreach cell [all_registers -clock clk -cells] {
   set inst [sta::sta_to_db_inst $cell]
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $register_flops $inst]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $register_flops $inst] \
+      && ![dict exists $head_flops $inst]} {
     lassign [$inst getLocation] x y
     lappend core_flops [list $x $y $inst]
   }
@@ -53,57 +89,29 @@ foreach entry $chains {
     lappend ordered [lindex $member 2]
   }
 
-  # Head flop between the scan_in pin and the tile
-  set head [lindex $ordered end]
-  set ordered [lrange $ordered 0 end-1]
-  # The tile's input is fed from the scan_in pin, through buffers that
-  # timing-driven placement may have added, or, once stitched, from the last
-  # head flop. Buffers that fed the tile alone are removed. The new head takes
-  # the port's net, or its port buffer's output, from the last head.
-  set tile_input [$tile findITerm "scan_in\[$part\]"]
-  set net [$tile_input getNet]
-  $tile_input disconnect
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+  # Head flop first, its scan input on its data input's net, which must come
+  # from the chain's scan_in pin
+  set head [dict get $heads "[$tile getName] $part"]
+  set data [[$head findITerm D] getNet]
+  set source $data
+  while {![llength [$source getBTerms]]} {
     set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
+    foreach iterm [$source getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } else {
-        incr loads
       }
     }
-    if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
-      }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      error "chains: head [$head getName] of chain $chain is not fed from a scan_in pin"
     }
-    if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
-    set port_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set source [[$driver findITerm A] getNet]
   }
-  foreach iterm $loads {
-    if {[[$iterm getMTerm] getName] ne "SI"} {
-      error "chains: scan_in\[$chain\] reaches [[$iterm getInst] getName] besides a chain head"
-    }
-    $iterm disconnect
+  if {[[lindex [$source getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+    error "chains: head [$head getName] of chain $chain is fed from [[lindex [$source getBTerms] 0] getName]"
   }
   set head_input [$head findITerm SI]
   $head_input disconnect
-  $head_input connect $port_net
-  set head_output [$head findITerm QN]
-  if {[$head_output getNet] eq "NULL"} {
-    $head_output connect [odb::dbNet_create $block "tile_scan_in_$chain"]
-  }
-  $tile_input connect [$head_output getNet]
+  $head_input connect $data
 
   stitch_chain [$tile_output getNet] $ordered "scan_out\[$chain\]"
   puts "scan chain $chain: tile [$tile getName], stripe $stripe, [llength $ordered] top flops"
