@@ -140,7 +140,7 @@ TOP_SYNTH_VIEWS = $(if $(filter placed,$(TILE_VIEW_SOURCE)),$(TILE_ABSTRACT))
 
 top-synth: $(BUILD)/boldo_sce/1_synth.odb
 
-$(eval $(call stamp_rule,top_synth,$(TOP_SOURCES) $(BOLDO_ROOT)/flow/boldo_sce/config.mk $(BOLDO_ROOT)/constraints/boldo_sce.func.sdc $(TOP_SYNTH_VIEWS)))
+$(eval $(call stamp_rule,top_synth,$(TOP_SOURCES) $(BOLDO_ROOT)/flow/boldo_sce/config.mk $(BOLDO_ROOT)/flow/boldo_sce/register_names.tcl $(BOLDO_ROOT)/flow/boldo_sce/alias_map.v $(BOLDO_ROOT)/constraints/boldo_sce.func.sdc $(TOP_SYNTH_VIEWS)))
 $(STAMPS)/top_synth: $(TOP_SYNTH_VIEWS)
 $(BUILD)/boldo_sce/1_synth.odb: $(TILE_VIEW_FILES) $(STAMPS)/top_synth
 	$(TOP_ORFS) clean_synth

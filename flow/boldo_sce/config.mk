@@ -35,6 +35,10 @@ export ADDITIONAL_LIBS = $(foreach name,fakeram7_256x32 fakeram_256x128 fakeram7
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Flops are named after their RTL registers and no state machine is
+# recoded, so the netlist compares with the RTL register by register.
+export SYNTH_CANONICALIZE_TCL = $(BOLDO_ROOT)/flow/boldo_sce/register_names.tcl
+
 # Every module keeps its boundary, so the scan script finds the
 # synchronizers by their instance paths, and the spine's per-tile registers
 # are not merged into one.
