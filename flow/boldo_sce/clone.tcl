@@ -11,7 +11,10 @@ set_max_fanout $limit [current_design]
 
 # Registers
 # Names as the fanout report matches them (module boundaries as dots), with
-# the parameter slice select and the core domain reset added.
+# the parameter slice select, the core domain reset and the collector's
+# buffer select added. The buffer select steers the write data of both
+# neighbor-map buffers, and from one register it missed setup into their
+# hold-buffered wd_in pins by 11 ps (run boldo_sce-signoff-2).
 set tail {(?:[\[$_].*)?$}
 set patterns [list \
   "^u_issue\\.bank_enable(?:_q)?$tail" \
@@ -24,7 +27,8 @@ set patterns [list \
   "^u_issue\\.slice_index_q$tail" \
   "^u_spine\\.(?:.*\\.)?wgt_\[a-z\]+_stage1_q$tail" \
   "^u_spine\\.(?:.*\\.)?wgt_\[a-z\]+_stage2_q$tail" \
-  "^u_core_reset\\.domain_q$tail"]
+  "^u_core_reset\\.domain_q$tail" \
+  "^u_collect\\.pass_q$tail"]
 
 proc passes {inst} {
   regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]

@@ -16,14 +16,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 and M6 straps match the tile's. M7 crosses the tiles and lands on
 # their M6 pins. The via arrays from M6 to M7 and from M8 to M9 get a wider
 # cut pitch than pdngen's default, which breaks the deck's via spacing.
+# The M8 and M9 mesh carries most of the drop between bumps 50 um apart. At
+# a 10.8 um pitch, the center column dropped 5.27% on VSS and 2.97% on VDD
+# (run boldo_sce-signoff-2), so both layers have twice as many straps, at
+# the deck's 1 um spacing for wide metal plus margin.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
