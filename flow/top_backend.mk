@@ -42,11 +42,13 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(STAMPS)/top_route
 	$(call run_stage,boldo_sce,flow/boldo_sce/route.tcl,7_route,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
 	cp $(TOP_BUILD)/reports/route.png $(BOLDO_ROOT)/runs/boldo_sce-route.png
 
-# Timing ECO on the routed database. It reroutes only the nets whose pins
-# changed or moved, and skips detailed routing when there are none.
+# Timing ECO on the routed database, one session a mode: the shift repair
+# first, then the functional one, which routes every signal net again when
+# either has changed one, and skips detailed routing when none has.
 $(eval $(call stamp_rule,top_eco,$(BOLDO_ROOT)/flow/boldo_sce/eco.tcl))
 $(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_eco
-	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco_shift,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ECO_STEP=shift)
+	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS) BOLDO_ECO_STEP=func)
 
 # The tile's own layout goes into the top's GDS. The fanout report is written
 # here but judged by check-fanout-final, so that a miss does not stop the

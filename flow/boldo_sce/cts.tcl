@@ -3,8 +3,9 @@
 # Two sessions, one a mode: OpenSTA mixed the two modes' constraints when an
 # SDC was read again into a session that timed both (the functional
 # set_max_delay from rst_n reached the shift mode, the shift's input delays
-# the functional one). The tree step builds the tree in the shift mode and
-# repairs its hold, the scan paths' only check. The func step then repairs
+# the functional one). The tree step builds the tree in the shift mode,
+# repairs the scan enable network, which switches only there, and repairs
+# the shift hold, the scan paths' only check. The func step then repairs
 # setup and hold of the functional mode and reports.
 set step $::env(BOLDO_CTS_STEP)
 define_corners slow fast
@@ -34,6 +35,41 @@ set_max_fanout 24 [current_design]
 # The platform's clock wire estimate is 51 ohm/um, which suits M2. The trunks
 # run on M5 (19 ohm/um), so the builder and the timing after it are told so.
 set_wire_rc -clock -layer M5
+
+# Worst slew, pins over the kit's 320 ps and largest fanout on the scan
+# enable network, followed from the port through its buffers
+proc scan_enable_line {label} {
+  set nets [list [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]]
+  set worst 0.0
+  set over 0
+  set fanout 0
+  set buffers 0
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set loads 0
+    foreach pin [get_pins -of_objects [lindex $nets $i]] {
+      if {[get_property $pin direction] ne "input"} continue
+      incr loads
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 320.0} {
+        incr over
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
+        incr buffers
+        set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength $output]} {
+          lappend nets $output
+        }
+      }
+    }
+    set fanout [expr {max($fanout, $loads)}]
+  }
+  set line [format "%-14s  scan_en %d buffers, worst slew %.1f ps, %d pins over 320 ps, fanout at most %d" \
+    $label $buffers $worst $over $fanout]
+  puts $line
+  return $line
+}
 
 proc slack_line {label} {
   set line [format "%-14s" $label]
@@ -370,6 +406,18 @@ if {$step eq "tree"} {
   estimate_parasitics -placement
   set tree_line [slack_line "shift, tree"]
 
+  # Scan enable repair
+  # The functional repairs see scan_en as a constant and never look at its
+  # tree, so its slew and fanout are repaired here, where it switches. The
+  # root's branches span the die and came out near 4 ns after routing.
+  set scan_tree_line [scan_enable_line "shift, tree"]
+  # scan_mode is a constant in both modes, so its tree is repaired with the
+  # case analysis lifted for this step.
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 1 [get_ports scan_mode]
+  set scan_repaired_line [scan_enable_line "shift, repaired"]
+
   # Clock gate branches
   # The builder balanced the gated branches against the free registers from
   # its own estimates, and they came out 30 ps early to 85 ps late. A gate
@@ -535,6 +583,9 @@ if {$step eq "tree"} {
     $tree_minutes $gate_moves $gate_delays $register_delays $delay_buffers]
   puts $notes $tree_line
   puts $notes $shift_line
+  puts $notes $scan_tree_line
+  puts $notes $scan_repaired_line
+  puts $notes [scan_enable_line "shift, placed"]
   close $notes
   set timing $reports/cts.shift.timing.rpt
   file delete $timing

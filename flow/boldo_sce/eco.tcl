@@ -1,5 +1,11 @@
 # boldo_sce timing ECO on the routed database: repair on extracted parasitics, then reroute what changed
 
+# Two sessions, one a mode, for the reason given at the clock tree. The
+# shift step repairs the scan enable network and the shift mode's hold on
+# the routed database and writes 7_1_eco_shift.odb without routing it. The
+# func step starts from that database, repairs the functional mode and
+# routes every signal net again.
+set step $::env(BOLDO_ECO_STEP)
 define_corners slow fast
 foreach liberty $::env(BOLDO_LIBS) {
   read_liberty -corner slow $liberty
@@ -10,7 +16,12 @@ foreach liberty $::env(BOLDO_FAST_LIBS) {
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-open_stage 7_route.odb
+if {$step eq "shift"} {
+  set ::env(BOLDO_SDC) $::env(BOLDO_ROOT)/constraints/$level.shift.sdc
+  open_stage 7_route.odb
+} else {
+  open_stage 7_1_eco_shift.odb
+}
 set_max_fanout 24 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
@@ -30,11 +41,48 @@ proc slack_line {label} {
   return $line
 }
 
-# Extracted parasitics from the route stage, one read for each corner
+# Worst slew, pins over the kit's 320 ps and largest fanout on the scan
+# enable network, followed from the port through its buffers
+proc scan_enable_line {label} {
+  set nets [list [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]]
+  set worst 0.0
+  set over 0
+  set fanout 0
+  set buffers 0
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set loads 0
+    foreach pin [get_pins -of_objects [lindex $nets $i]] {
+      if {[get_property $pin direction] ne "input"} continue
+      incr loads
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 320.0} {
+        incr over
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
+        incr buffers
+        set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength $output]} {
+          lappend nets $output
+        }
+      }
+    }
+    set fanout [expr {max($fanout, $loads)}]
+  }
+  set line [format "%-14s  scan_en %d buffers, worst slew %.1f ps, %d pins over 320 ps, fanout at most %d" \
+    $label $buffers $worst $over $fanout]
+  puts $line
+  return $line
+}
+
+# Extracted parasitics from the route stage, one read for each corner. The
+# func step reads them onto the shift step's database, where the nets that
+# step changed are estimates until the extraction below.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_route.spef
 }
-set before [slack_line "routed"]
+set before [slack_line "$step, routed"]
 
 # Where every cell stands and what every net connects before the repair
 proc net_pins {net} {
@@ -54,50 +102,174 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
+# Legalization
+# Unchanged cells are locked, so that only new and resized cells move and as
+# few routed nets as possible lose their wires.
+proc legalize_changes {} {
+  global block places
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets whose pins changed or moved, and cells added or resized
+proc changed_nets {} {
+  global block places connections
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $places [$inst getName]]} {
+          set changed 1
+          break
+        }
+        set was [dict get $places [$inst getName]]
+        if {[lrange $was 0 1] ne [$inst getLocation] || [lindex $was 2] ne [[$inst getMaster] getName]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      incr touched
+    }
+  }
+  return $touched
+}
+
+proc changed_cells {} {
+  global block places
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+      incr added
+    } elseif {[lindex [dict get $places $name] 2] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  return [list $added $resized]
+}
+
+if {$step eq "shift"} {
+  set scan_before [scan_enable_line "shift, routed"]
+
+  # Repair on global-route estimates
+  # The extracted parasitics of a net that the repair splits are not updated,
+  # so the repair and the report after it would judge the new buffers against
+  # the old wire. The estimates follow every change.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  set estimated [slack_line "shift, estimate"]
+  set scan_estimated [scan_enable_line "shift, estimate"]
+  # scan_mode is a constant in both modes, so its buffer tree is seen only
+  # with the case analysis lifted. Sign-off judges its slews all the same.
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 1 [get_ports scan_mode]
+  repair_timing -hold -hold_margin 5 -verbose
+  legalize_changes
+  global_route -end_incremental -congestion_report_file $reports/eco_shift.congestion.rpt
+  estimate_parasitics -global_routing
+
+  # Second electrical pass
+  # The first pass judges the new buffers' nets before they have a global
+  # route. On their routes one scan enable leaf still came out at 450 ps, so
+  # the repair runs again once they are routed.
+  set scan_first [scan_enable_line "shift, first"]
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 1 [get_ports scan_mode]
+  legalize_changes
+  global_route -end_incremental -congestion_report_file $reports/eco_shift.congestion.rpt
+  estimate_parasitics -global_routing
+  set repaired [slack_line "shift, repaired"]
+  set scan_repaired [scan_enable_line "shift, repaired"]
+  set touched [changed_nets]
+  lassign [changed_cells] added resized
+
+  # The func step counts these nets as changed, so that it routes again even
+  # when its own repair changes nothing.
+  odb::dbIntProperty_create $block eco_shift_changed_nets $touched
+
+  set report [open $reports/eco.shift.rpt w]
+  puts $report "shift session        $added cells added, $resized resized, $touched nets changed, not routed"
+  puts $report $before
+  puts $report $estimated
+  puts $report $repaired
+  puts $report $scan_before
+  puts $report $scan_estimated
+  puts $report $scan_first
+  puts $report $scan_repaired
+  close $report
+  puts [read [open $reports/eco.shift.rpt]]
+
+  set timing $reports/eco.shift.timing.rpt
+  file delete $timing
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 1 >> $timing
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing
+  finish_stage eco_shift 7_1_eco_shift.odb
+  exit
+}
+
+# Clock leaf drivers
+# Sign-off allows 60 ps of clock slew at the typical corner. A leaf of twelve
+# flops reached 110 ps there, two of its flops having been legalized 40 um
+# from its buffer (run boldo_sce-signoff-2). A clock buffer whose sinks see
+# over 70 ps at the slow corner on the extracted wires takes the next larger
+# size, ahead of the timing repair.
+set clock_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set clock_upsized {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins "[$inst getName]/Y"]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  set index [lsearch -exact $clock_sizes $size]
+  if {$worst <= 70.0 || $index < 0 || $index == [llength $clock_sizes] - 1} continue
+  set bigger [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour]
+  if {$bigger eq "NULL"} continue
+  $inst swapMaster $bigger
+  lappend clock_upsized [format "%s %s to %s, %.1f ps" [$inst getName] $size [lindex $clock_sizes [expr {$index + 1}]] $worst]
+}
+puts "eco: [llength $clock_upsized] clock buffers upsized"
+
 # Repair
-# Unchanged cells are locked through legalization, so that only new and
-# resized cells move and as few routed nets as possible lose their wires.
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changes
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $places [$inst getName]]} {
-        set changed 1
-        break
-      }
-      set was [dict get $places [$inst getName]]
-      if {[lrange $was 0 1] ne [$inst getLocation] || [lindex $was 2] ne [[$inst getMaster] getName]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    incr touched
-  }
-}
+# Nets whose pins changed or moved lose their wires and are routed again,
+# counting those that the shift step changed
+set touched [changed_nets]
+lassign [changed_cells] added resized
+set shift_touched [[odb::dbIntProperty_find $block eco_shift_changed_nets] getValue]
+incr touched $shift_touched
 
 # Every signal net is routed again on its global-route guides when any has
 # changed. With only the changed nets' wires taken off, the router stopped
@@ -145,13 +317,19 @@ write_spef $build/7_1_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_1_eco.spef
 }
-set after [slack_line "extracted"]
+set after [slack_line "func, extracted"]
 
 set report [open $reports/eco.rpt w]
 puts $report "level                $level"
+puts $report [string trimright [read [open $reports/eco.shift.rpt]]]
+puts $report "func session         $added cells added, $resized resized, [expr {$touched - $shift_touched}] nets changed"
+puts $report "clock buffers        [llength $clock_upsized] upsized"
+foreach line $clock_upsized {
+  puts $report "  $line"
+}
 puts $report $before
 puts $report $after
-puts $report "changed nets         $touched, every signal net routed again"
+puts $report "changed nets         $touched in both sessions, every signal net routed again"
 puts $report [format "detailed routing     %.1f min on %d threads" $route_minutes $::env(BOLDO_ROUTE_THREADS)]
 puts $report [format "cell area            %.1f um2" [cell_area]]
 close $report
