@@ -890,18 +890,39 @@ Tiles route signals and supplies up to M6, with straps on M5 and M6 and their
 supply pins on M6. The top routes signals up to M7. M8 and M9 carry a power mesh
 over the whole die, joined down to the tiles' M6 pins and the top's own straps.
 The top is fed at the chip's bumps, modelled as feed points on the M9 straps
-under each bump, with each rail's bumps 50 um apart and the two rails offset by
-25 um from each other.
+under each bump's 16 um pad, with each rail's bumps 50 um apart and the two
+rails offset by 25 um in both directions.
 
-The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between
-the levels because their drops add. A tile has 0.8% (5.0 mV), from its M6
-pins to its cells, and the top 2.2% (13.9 mV), from the bumps to the tile
-pins and the top's cells. The SRAMs count 3 mW for each 256x32 and 6 mW for
-each 256x128 or 64x256, 48 mW in all.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch of a VDD and VSS pair)
+   * - M5, M6
+     - 0.12 um and 0.288 um at 5.4 um, as in the tile
+   * - M7
+     - 0.544 um at 10.8 um
+   * - M8, M9
+     - 1.6 um at 5.4 um, 1.1 um apart
+
+The mesh carries most of the top's drop, since the current of the center
+column travels up to 25 um along M8 and M9 to the nearest bump. With the M8
+and M9 straps at a 10.8 um pitch, the routed top dropped 5.27% on VSS and
+2.97% on VDD (run boldo_sce-signoff-2). VSS has two rows of bumps over the
+136.6 um die height and VDD three, so VSS is the worse rail.
+
+The static IR drop limit of 3% per rail is shared between the levels because
+their drops add. A tile has 0.8%, from its M6 pins to its cells, and the top
+2.2%, from the bumps to the tile pins and the top's cells. Sign-off judges the
+drop at the typical corner (0.7 V). The requirements count 3 mW for each
+256x32 SRAM and 6 mW for each 256x128 or 64x256. The sign-off limits add
+those figures to the power that the fakeram Liberty views already give (about
+3 mW an instance), so the twelve SRAMs count about 84 mW in the top's IR run
+where the requirements give 48 mW.
 
 The top's IR run carries each tile's power from that tile's own sign-off run on
 the top's workload, so the eight tiles draw their measured current from the
-mesh. The total power and the drops will come from those runs.
+mesh.
 
 
 Tile port budgets
