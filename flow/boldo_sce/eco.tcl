@@ -104,12 +104,15 @@ foreach net [$block getNets] {
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move and as
-# few routed nets as possible lose their wires.
+# few routed nets as possible lose their wires. Upsized clock buffers, which
+# the tree left firm, are released for it.
 proc legalize_changes {} {
   global block places
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] \
+        && [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -253,6 +256,7 @@ foreach inst [$block getInsts] {
   set bigger [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour]
   if {$bigger eq "NULL"} continue
   $inst swapMaster $bigger
+  $inst setPlacementStatus PLACED
   lappend clock_upsized [format "%s %s to %s, %.1f ps" [$inst getName] $size [lindex $clock_sizes [expr {$index + 1}]] $worst]
 }
 puts "eco: [llength $clock_upsized] clock buffers upsized"
