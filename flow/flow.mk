@@ -5,6 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := $(BOLDO_ROOT)/build
 NUM_CORES ?= 4
+# The top's stages were run at 8 threads and the tile's at 4, and the
+# results repeat exactly only at the thread count they were made with.
+TOP_CORES ?= 8
 
 # Libraries of the three flavours that synthesis may use, by corner
 SLOW_LIBS := $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
@@ -34,7 +37,7 @@ define run_stage
 	  BOLDO_SDC=$(BOLDO_ROOT)/constraints/$(1).func.sdc BOLDO_LIBS="$(or $(6),$(SLOW_LIBS)) $(4)" $(5) \
 	  BOLDO_DONT_USE='$(STAGE_DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  /usr/bin/time -f '$(3) %e s %M kB' -o $(BUILD)/$(1)/logs/$(3).time \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  openroad -no_init -no_splash -threads $(if $(filter boldo_sce,$(1)),$(TOP_CORES),$(NUM_CORES)) -exit $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 	@cat $(BUILD)/$(1)/logs/$(3).time
 endef
