@@ -36,3 +36,4 @@ finish-2,2026-12-21,1238380,boldo_sce,finish,-11.2,-22.3,0.1,,,9505.4,"fill, fin
 signoff-5,2026-12-21,1d5ff0b,boldo_sce,sign-off,-11.2,-22.3,-8.3,0,0,9362.6,"FAIL: stale pending rows (gatesim, drc, record); open equiv, rtl, ir, slack, clocks, electrical, levels; 187.6 mW"
 signoff-6,2026-12-21,acb4133,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF PASS, 26 checks, at the frozen RTL; IR 0.33%, 8.26 mW"
 signoff-7,2026-12-21,bbfd4a6,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF PASS, 27 checks, again after the top RTL gained its scan head registers; tile layout unchanged"
+signoff-8,2026-12-21,6f952fb,boldo_sce,sign-off,7.2,0.0,-9.0,0,0,9472.2,"SIGNOFF FAIL only on stale pending rows (equiv, rtl, ir, levels now pass); open slack (hold -7.9 SS, -9.0 FF), clocks (port skew, slew at TT), electrical (8 pins 344 ps); IR passes"
