@@ -2,8 +2,8 @@
 
 # The ECO repairs on global-route estimates and then routes every signal net
 # again, which moved hold by up to 14 ps. This round repairs on the ECO's
-# extracted parasitics and routes only the nets that it changes, with their
-# neighbours' nets.
+# extracted parasitics and routes the data nets again, the clock nets
+# keeping their wires.
 define_corners slow fast
 foreach liberty $::env(BOLDO_LIBS) {
   read_liberty -corner slow $liberty
@@ -80,75 +80,40 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Changed cells and their neighbours
-# A new cell can take the last access point of a pin beside it, and the
-# router then stops on that pin (DRT-1231) although its net was not touched.
-# So the nets of every cell within 2 um of a new, moved or resized cell lose
-# their wires too.
-set changed_cells {}
+# Changed cells, and every data net routed again
+# With only the changed nets and those of cells within 2 um taken off, the
+# router stopped on a scan enable pin left without an access point among the
+# wires that stayed (DRT-1231, u_sorter/buffer[1].keep_q[113] SE). So every
+# signal net is routed again, as in the ECO, but the clock nets keep their
+# wires. Routing the clock again moved its arrivals, which took up to 14 ps
+# of the ECO's hold margin.
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name]} {
     incr added
-    lappend changed_cells $inst
   } elseif {[dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
     incr resized
-    lappend changed_cells $inst
   }
-}
-set halo [expr {2 * $units}]
-set bucket [expr {10 * $units}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
-    for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
-      dict lappend buckets "$i $j" $inst
-    }
-  }
-}
-set reroute [dict create]
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  set nearby {}
-  for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-    for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-      if {[dict exists $buckets "$i $j"]} {
-        lappend nearby {*}[dict get $buckets "$i $j"]
-      }
-    }
-  }
-  foreach other [lsort -unique $nearby] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set reroute [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} continue
-  dict set reroute $name 1
 }
 set rerouted 0
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr rerouted
 }
-puts "touchup: $added cells added, $resized moved or resized, $rerouted nets routed again"
+if {!$clock_nets} {
+  error "touchup: no net is marked as a clock net"
+}
+puts "touchup: $added cells added, $resized moved or resized, $rerouted nets routed again, $clock_nets clock nets kept"
 global_route -end_incremental -congestion_report_file $reports/touchup.congestion.rpt
 
 # Detailed routing
@@ -189,7 +154,7 @@ puts $report "level                $level"
 puts $report "repair               $added cells added, $resized moved or resized"
 puts $report $before
 puts $report $after
-puts $report "rerouted nets        $rerouted, changed nets and the nets of cells within 2 um"
+puts $report "rerouted nets        $rerouted, every signal net but the $clock_nets clock nets"
 puts $report [format "detailed routing     %.1f min on %d threads" $route_minutes $::env(BOLDO_ROUTE_THREADS)]
 puts $report [format "cell area            %.1f um2" [cell_area]]
 close $report
