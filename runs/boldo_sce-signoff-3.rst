@@ -50,7 +50,7 @@ The hold misses come from the ECO's method. It repairs on global-route
 estimates with a 5 ps margin and then routes every signal net, clock nets
 included, again. The clock arrivals at the spine's gated first stage moved,
 and hold there came out 13 to 14 ps worse than repaired. The touch-up stage
-(commit fcbe422, flow/boldo_sce/touchup.tcl) repairs on the ECO's
+(commit 7a986c7, flow/boldo_sce/touchup.tcl) repairs on the ECO's
 extracted wires with a 10 ps margin and keeps the clock nets' wires.
 
 The clock slew misses sit on leaves of the spine's gated branches, whose
