@@ -13,21 +13,22 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 ![boldo_sce routed, 683.1 x 136.6 um](runs/boldo_sce-route.png)
 
 **Status: not signed off.** `boldo_tile` has passed its whole sign-off run
-(SIGNOFF PASS, 26 checks, commit acb4133, with the frozen RTL). The
-top is routed, through its timing ECO and finished to GDS, and its whole
-`signoff` run ended in SIGNOFF FAIL (runs/boldo_sce-signoff-2.rst). Gate-level
-simulation, DRC and LVS pass there. Open are 11 ps of setup and 8 ps of hold,
-the scan enable's slew, clock slew in the collector, IR drop, the tiles' scan
-inputs and four loader registers under equivalence, and the tile's earlier run
-(486d289), which the top's run read and which predates the last RTL change. All are listed in
-[signoff/pending](signoff/pending). The RTL is frozen at commit 9348382 (see
-the specification's RTL freeze section).
+(SIGNOFF PASS, 27 checks, commit bbfd4a6, with the top's RTL as it now
+stands). The top was rebuilt from synthesis for the misses of its first
+whole run, and its second whole run (runs/boldo_sce-signoff-3.rst) passed 24
+checks, among them equivalence, the RTL match, IR drop, levels, gate-level
+simulation, DRC and LVS. Open are hold misses of 7.9 to 9.0 ps, clock slew
+on the spine's gated leaves and the port skew of four scan head registers,
+and 8 data pins at 344 ps of slew. Touch-up stages on the routed database
+address them. All open items are listed in [signoff/pending](signoff/pending).
+The RTL was frozen at commit 9348382 and has changed once since, for the
+scan head registers (see the specification's RTL freeze section).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile: +6.1 ps setup, +6.4 ps hold; top: -11.2 ps setup (2 endpoints), -8.3 ps hold in shift (3 endpoints) | boldo_tile sign-off, 486d289; boldo_sce sign-off, 1d5ff0b |
+| core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile: +6.1 ps setup, +6.4 ps hold; top: +7.2 ps setup, -7.9 ps hold at SS and -9.0 ps at FF | boldo_tile sign-off, bbfd4a6; boldo_sce sign-off, 6f952fb |
 | dense output tile | at most 13,824 issue cycles | 13,824 | bench `test=workload` on RTL, 486d289 |
 | pass changeover | stated in the specification | 271 cycles (pass period 14,095) | bench `test=workload`, 486d289 |
 | feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py, top's final netlist with the tile's final netlist, 1238380 |
@@ -36,9 +37,9 @@ the specification's RTL freeze section).
 | utilization | tile 58%, top 52% at the start | tile 58.0%; top sized for 40% since its first global route, 40.7% after placement | flow reports, 507913e; runs/boldo_sce-route-1.rst |
 | outline | 5:1, one tile outline | die 683.1 x 136.62 um, tile 115.56 x 52.92 um | floorplan reports, 507913e |
 | layers | tile M6, top M7, power M8 and M9 | nothing above M6 in the tile, above M7 in the top (sign-off routing) | both sign-off runs |
-| static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top 2.97% on VDD, 5.27% on VSS at 187.6 mW | boldo_tile sign-off, 486d289; boldo_sce sign-off, 1d5ff0b |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top 1.74% on VDD, 2.11% on VSS at 188.0 mW | boldo_tile sign-off, bbfd4a6; boldo_sce sign-off, 6f952fb |
 | SLVT share | at most 35% per level | tile 24.9%, top 9.7% (final netlists) | scripts/vt_share.py, 1238380 |
-| bench, coverage, mutants, gate-level runs | sign-off function checks | PASS at both levels | boldo_tile sign-off, 486d289; boldo_sce sign-off, 1d5ff0b |
+| bench, coverage, mutants, gate-level runs | sign-off function checks | PASS at both levels | boldo_tile sign-off, bbfd4a6; boldo_sce sign-off, 6f952fb |
 | broadcast, issue, skip fanout | at most 24 loads after routing | at most 24 on the routed top (2,290 flops) | scripts/fanout.tcl, 1238380 |
 | scan shift through every chain | own check | tile: both chains of 1,669 flops shift cleanly on the final netlist; top: all 17 chains (2,336 flops at most) shift cleanly on the final netlist | scripts/scan_shift.sh, 1238380 |
 | flat timing across both levels | own check | fails: func setup -24.4 ps at SS on port paths (measured from a reference 30 ps later than the top's), hold -1.5 ps at FF inside tiles, shift hold -8.3 ps | scripts/flat_timing.sh, 1238380 |
@@ -73,7 +74,7 @@ Other targets:
 | --- | --- |
 | `make tile-place`, `make top-place` | the flow stages up to placement, each stage's database under build/ |
 | `make tile-final`, `make tile-views` | the tile's routed database and GDS, and its LEF and Liberty at the slow, typical and fast corners |
-| `make top-final`, `make top-views` | the same for the top, with its timing ECO ahead of finishing |
+| `make top-final`, `make top-views` | the same for the top, with its timing ECO and touch-up stages ahead of finishing |
 | `make handoff` (or `handoff-tile`, `handoff-top`) | GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes in build/handoff/LEVEL/, with a manifest of SHA-256 sums and the commit |
 | `make signoff` | both levels rebuilt to GDS where needed, `signoff` on each, then our own checks on the final netlists, with one summary line a check |
 | `make check-four-state-final`, `check-latency-final`, `check-scan-final`, `check-fanout-final`, `check-vt-final`, `check-flat-timing` | each of those own checks alone |
