@@ -925,6 +925,54 @@ the top's workload, so the eight tiles draw their measured current from the
 mesh.
 
 
+Top back end
+============
+
+The top is synthesized by ORFS and then built by our own OpenROAD stages
+(flow/boldo_sce), one database a stage, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - What it does
+   * - floorplan, scan, power grid
+     - 2_floorplan, 3_scan, 4_pdn
+     - outline, macros and pins; scan flops swapped in; grid and bump feed
+       points
+   * - placement
+     - 5_place
+     - global placement, scan chains stitched by location, repair
+   * - cloning
+     - 5_1_clone
+     - broadcast, issue, skip, core reset and buffer-select registers cloned
+       to 24 loads, chains stitched again
+   * - clock tree
+     - 6_1_tree, 6_cts
+     - tree, scan enable and scan mode trees and shift hold in the shift
+       mode, then setup and hold in the functional mode
+   * - routing
+     - 7_route
+     - global route with repair, detailed route, extraction
+   * - ECO
+     - 7_1_eco
+     - shift then functional repair on the route's extracted wires, clock
+       buffers upsized, every signal net routed again
+   * - touch-up
+     - 7_2_touchup
+     - slew and hold (10 ps margin) on the ECO's extracted wires, data nets
+       routed again, clock nets kept
+   * - finishing, views
+     - final, views
+     - fill, GDS with the tile's layout, netlist, SPEF, LEF and Liberty
+
+Each repair stage writes a report with its slack before and after
+(build/boldo_sce/reports). The ECO and touch-up stages lock every cell that
+they did not change through legalization, so only new and resized cells
+move.
+
+
 Tile port budgets
 =================
 
