@@ -196,9 +196,15 @@ global_connect
 puts "clocks: [llength $split] leaves split"
 
 # Hold after the new arrivals, and slew
+# On the touch-up's extracted wires, a net that the repair splits keeps its
+# old parasitics and the new half has none, and a path repaired so came out
+# 29 ps worse once routed (run boldo_sce-signoff-3). The repair works on
+# global-route estimates of every net instead, with a 15 ps margin, which
+# covers the 14 ps that the ECO's estimates missed by.
 global_route -start_incremental
-repair_design -slew_margin 5
-repair_timing -hold -hold_margin 10 -verbose
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin 15 -verbose
 
 set locked {}
 foreach inst [$block getInsts] {
