@@ -65,3 +65,40 @@ session upsizes clock buffers whose sinks see over 70 ps at the slow corner
 (23 of them), and those buffers, which the tree leaves firm, were locked with
 the unchanged cells and overlapped their neighbours (DPL-0033, 11 overlaps).
 Commit 6f952fb legalizes them with the new cells, and the ECO ran again.
+
+The ECO then ran through (build/boldo_sce/reports/eco.rpt)::
+
+    shift session        33 cells added, 0 resized, 61 nets changed, not routed
+    shift, routed   scan_en 477 buffers, worst slew 265.2 ps, 0 pins over 320 ps, fanout at most 24
+    func session         384 cells added, 33 resized, 827 nets changed
+    clock buffers        23 upsized
+    func, routed    slow setup  -12.7 ps  hold    0.2 ps  fast setup  198.6 ps  hold   -8.8 ps  tns -39.9 ps
+    func, extracted  slow setup    7.2 ps  hold   -7.9 ps  fast setup  197.2 ps  hold   -9.0 ps  tns 0.0 ps
+    detailed routing     34.8 min on 8 threads
+
+Sign-off of this result is run boldo_sce-signoff-3.
+
+Touch-up
+--------
+
+The touch-up stage repaired hold (10 ps margin) and slew on the ECO's
+extracted parasitics and routed every data net again, the 1,306 clock nets
+keeping their wires (commit 7a986c7)::
+
+    repair               687 cells added, 0 moved or resized
+    eco, extracted  slow setup   -5.5 ps  hold   -7.9 ps  fast setup  173.2 ps  hold   -9.0 ps  tns -87.5 ps
+    touchup, extracted  slow setup   -7.4 ps  hold    8.3 ps  fast setup  172.9 ps  hold  -19.0 ps  tns -169.4 ps
+    detailed routing     40.3 min on 8 threads, 0 violations
+
+The slow corner's hold misses are gone, but a scan path into the loader's
+parameter registers came out at -19.0 ps at the fast corner. Its three new
+hold buffers were timed on the old net's extracted wire, which still reached
+the path's far end, while their own nets had no parasitics, so the repair
+saw more delay than routing gave. Its first version, which routed only the
+changed nets and those of cells within 2 um, stopped on a scan enable pin
+without an access point (DRT-1231) after 11 minutes.
+
+The 8 crossbar pins over 320 ps of slew stayed (341.3 ps worst), as
+repair_design with a 5% margin left them. The setup figures in these stage
+reports include port paths that sign-off measured +7.2 ps on the ECO's
+result.
