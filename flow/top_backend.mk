@@ -2,7 +2,7 @@
 
 ROUTE_THREADS ?= 8
 
-.PHONY: top-clone top-cts top-route top-eco top-touchup top-clocks top-final top-gds top-views
+.PHONY: top-clone top-cts top-route top-eco top-touchup top-final top-gds top-views
 
 TOP_BUILD = $(BUILD)/boldo_sce
 TOP_FAST_LIBS = $(FAST_LIBS) $(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_fast.lib
@@ -16,7 +16,6 @@ top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_1_eco.odb
 top-touchup: $(TOP_BUILD)/7_2_touchup.odb
-top-clocks: $(TOP_BUILD)/7_3_clocks.odb
 top-final top-gds: $(TOP_FINAL)
 top-views: $(TOP_VIEW_FILES)
 
@@ -57,11 +56,6 @@ $(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_eco
 $(eval $(call stamp_rule,top_touchup,$(BOLDO_ROOT)/flow/boldo_sce/touchup.tcl))
 $(TOP_BUILD)/7_2_touchup.odb: $(TOP_BUILD)/7_1_eco.odb $(STAMPS)/top_touchup
 	$(call run_stage,boldo_sce,flow/boldo_sce/touchup.tcl,7_2_touchup,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
-
-# Clock touch-up: late port registers move up a level, slow leaves are split
-$(eval $(call stamp_rule,top_clocks,$(BOLDO_ROOT)/flow/boldo_sce/clocks.tcl))
-$(TOP_BUILD)/7_3_clocks.odb: $(TOP_BUILD)/7_2_touchup.odb $(STAMPS)/top_clocks
-	$(call run_stage,boldo_sce,flow/boldo_sce/clocks.tcl,7_3_clocks,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
 
 # The tile's own layout goes into the top's GDS. The fanout report is written
 # here but judged by check-fanout-final, so that a miss does not stop the

@@ -60,3 +60,14 @@ registers were placed by the tiles and hang on leaves 52 ps after the mean.
 Both are the subject of the clock touch-up stage (flow/boldo_sce/clocks.tcl).
 
 Not judged here: DRC ran on 194 of 966 windows, as the command chooses.
+
+A clock touch-up stage was written for the last two (late port registers
+moved onto their leaf buffer's input net, slow leaves split by a copy of
+their buffer) and tried on the touch-up's database. It did not run through:
+its first try stopped at EST-0005 (estimates from global routes before a
+global route), and its second at RSZ-0074 (a global route that reached one
+of a net's two pins) after it had found 303 port registers, mean arrival
+402.1 ps at the slow corner, none more than 35 ps late, and split 5 leaves.
+Its port register set is not sign-off's (869 registers, mean 428.1 ps), so
+the four late scan head registers were not among those it would move. The
+stage was taken out of the flow again.
