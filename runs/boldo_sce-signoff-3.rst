@@ -57,7 +57,7 @@ The clock slew misses sit on leaves of the spine's gated branches, whose
 flops stretch along the spine band. Upsizing their buffers in the ECO (23
 buffers) did not help, since the slew comes from the wire. The scan head
 registers were placed by the tiles and hang on leaves 52 ps after the mean.
-Both are the subject of the clock touch-up stage (flow/boldo_sce/clocks.tcl).
+Both stay open; the attempt below did not fix them.
 
 Not judged here: DRC ran on 194 of 966 windows, as the command chooses.
 
