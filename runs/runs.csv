@@ -38,3 +38,4 @@ signoff-6,2026-12-21,acb4133,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF
 signoff-7,2026-12-21,bbfd4a6,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF PASS, 27 checks, again after the top RTL gained its scan head registers; tile layout unchanged"
 signoff-8,2026-12-21,6f952fb,boldo_sce,sign-off,7.2,0.0,-9.0,0,0,9472.2,"SIGNOFF FAIL only on stale pending rows (equiv, rtl, ir, levels now pass); open slack (hold -7.9 SS, -9.0 FF), clocks (port skew, slew at TT), electrical (8 pins 344 ps); IR passes"
 touchup-1,2026-12-21,7a986c7,boldo_sce,touch-up ECO,-7.4,-169.4,-19.0,0,0,9665.5,"hold at SS +8.3 ps; fast hold -19.0 ps on a scan path repaired on stale parasitics; 687 hold buffers"
+signoff-9,2026-12-21,6535cdd,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF PASS, 27 checks, on the tile rebuilt from synthesis on a new machine; the same figures as signoff-7"
