@@ -959,18 +959,26 @@ The top is synthesized by ORFS and then built by our own OpenROAD stages
      - 7_1_eco
      - shift then functional repair on the route's extracted wires, clock
        buffers upsized, every signal net routed again
-   * - touch-up
-     - 7_2_touchup
-     - slew and hold (10 ps margin) on the ECO's extracted wires, data nets
-       routed again, clock nets kept
+   * - closing ECO
+     - 7_2_close
+     - on the ECO's extracted wires, at the pins that miss: setup by sizing
+       alone, a delay cell beside each load pin short of hold, the next size
+       for a driver whose loads miss slew, late port registers one level up
+       their clock tree, slow clock leaves split by a copy of their buffer;
+       every data net and the changed clock nets routed again and
+       extracted, a second round only where sign-off's limits are still
+       missed
    * - finishing, views
      - final, views
      - fill, GDS with the tile's layout, netlist, SPEF, LEF and Liberty
 
 Each repair stage writes a report with its slack before and after
-(build/boldo_sce/reports). The ECO and touch-up stages lock every cell that
+(build/boldo_sce/reports). The ECO and closing stages lock every cell that
 they did not change through legalization, so only new and resized cells
-move.
+move. A touch-up stage between them, which repaired hold with
+repair_timing on the ECO's extracted wires, was replaced by the closing
+stage: the nets that it split kept their old extracted wires, and one scan
+path came out 19 ps short of hold once routed (runs/boldo_sce-route-5.rst).
 
 
 Tile port budgets

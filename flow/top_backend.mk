@@ -2,10 +2,11 @@
 
 ROUTE_THREADS ?= 8
 
-.PHONY: top-clone top-cts top-route top-eco top-touchup top-final top-gds top-views
+.PHONY: top-clone top-cts top-route top-eco top-close top-final top-gds top-views
 
 TOP_BUILD = $(BUILD)/boldo_sce
 TOP_FAST_LIBS = $(FAST_LIBS) $(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_fast.lib
+TOP_TYPICAL_LIBS = $(TYPICAL_LIBS) $(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_typical.lib
 TOP_FINAL = $(foreach suffix,odb v def spef gds,$(TOP_BUILD)/final.$(suffix))
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_VIEW_FILES = $(TOP_VIEWS)/boldo_sce.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/boldo_sce_$(corner).lib)
@@ -15,7 +16,7 @@ top-clone: $(TOP_BUILD)/5_1_clone.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_1_eco.odb
-top-touchup: $(TOP_BUILD)/7_2_touchup.odb
+top-close: $(TOP_BUILD)/7_2_close.odb
 top-final top-gds: $(TOP_FINAL)
 top-views: $(TOP_VIEW_FILES)
 
@@ -51,17 +52,18 @@ $(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_eco
 	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco_shift,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ECO_STEP=shift)
 	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS) BOLDO_ECO_STEP=func)
 
-# Touch-up ECO on the ECO's own extracted wires: hold and slew, with only
-# the nets it changes and their neighbours' routed again
-$(eval $(call stamp_rule,top_touchup,$(BOLDO_ROOT)/flow/boldo_sce/touchup.tcl))
-$(TOP_BUILD)/7_2_touchup.odb: $(TOP_BUILD)/7_1_eco.odb $(STAMPS)/top_touchup
-	$(call run_stage,boldo_sce,flow/boldo_sce/touchup.tcl,7_2_touchup,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
+# Closing ECO on the ECO's extracted wires: setup by sizing, hold, slew, late
+# port registers and slow clock leaves, mended at the pins that miss, with
+# every data net and the changed clock nets routed again.
+$(eval $(call stamp_rule,top_close,$(BOLDO_ROOT)/flow/boldo_sce/close.tcl))
+$(TOP_BUILD)/7_2_close.odb: $(TOP_BUILD)/7_1_eco.odb $(STAMPS)/top_close
+	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
 
 # The tile's own layout goes into the top's GDS. The fanout report is written
 # here but judged by check-fanout-final, so that a miss does not stop the
 # stages and checks after this one.
 $(eval $(call stamp_rule,top_finish,$(BOLDO_ROOT)/flow/boldo_sce/finish.tcl))
-$(TOP_FINAL) &: $(TOP_BUILD)/7_2_touchup.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
+$(TOP_FINAL) &: $(TOP_BUILD)/7_2_close.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
 	$(call run_stage,boldo_sce,flow/boldo_sce/finish.tcl,8_finish,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TILE_GDS=$(BUILD)/boldo_tile/final.gds BOLDO_TILE_LEF=$(TILE_VIEWS)/boldo_tile.lef)
 	-$(call fanout,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/reports/fanout.final.txt)
 

@@ -1,0 +1,689 @@
+# boldo_sce closing ECO on the ECO's routed database: the last setup, hold,
+# slew and clock misses, mended pin by pin on extracted wires
+
+# A repair that splits a net keeps the old net's extracted wire, and the new
+# half has none: a touch-up stage that repaired so left one scan path 19 ps
+# short of hold at the fast corner once routed (runs/boldo_sce-route-5.rst).
+# This stage edits only at the pins that miss,
+# where the old wire still describes the net: a delay cell goes beside the
+# load pin that misses hold, a driver takes the next size, a late port
+# register moves one level up its clock tree, and a slow clock leaf gives
+# its farther half to a copy of its buffer. Each round routes every data net
+# and the changed clock nets again, extracts every net and judges the next
+# round on those wires; a second round runs only where sign-off's own limits
+# are still missed. Sign-off's clock limits are at the typical corner, so that
+# corner is loaded beside the slow and fast ones.
+define_corners slow typical fast
+foreach liberty $::env(BOLDO_LIBS) {
+  read_liberty -corner slow $liberty
+}
+foreach liberty $::env(BOLDO_TYPICAL_LIBS) {
+  read_liberty -corner typical $liberty
+}
+foreach liberty $::env(BOLDO_FAST_LIBS) {
+  read_liberty -corner fast $liberty
+}
+set ::env(BOLDO_LIBS) {}
+source $::env(BOLDO_ROOT)/flow/common.tcl
+set ::clock_tree_built 1
+open_stage 7_1_eco.odb
+set_max_fanout 24 [current_design]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set corners {slow typical fast}
+
+# Targets, each inside sign-off's limit: hold slack 4 ps, data slew 305 ps
+# against the kit's 320 at the slow corner, clock pin slew 55 ps against 60
+# at the typical corner, and port registers within 40 ps of their mean
+# arrival against 5% of the period (47.2 ps).
+# BOLDO_CLOSE_TARGETS may set them otherwise, as a dictionary, for a trial
+# of the stage on a database that meets them.
+set hold_target 4.0
+set slew_target 305.0
+set clock_slew_target 55.0
+set port_target 40.0
+set max_rounds 2
+if {[info exists ::env(BOLDO_CLOSE_TARGETS)]} {
+  dict for {name value} $::env(BOLDO_CLOSE_TARGETS) {
+    if {$name ni {hold_target slew_target clock_slew_target port_target max_rounds}} {
+      error "close: BOLDO_CLOSE_TARGETS names no target $name"
+    }
+    set $name $value
+  }
+}
+
+# Delay cells for hold, in rising delay; the kit's hold buffers are barred
+# with the other narrow cells, so they are named here and let in by name.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc read_parasitics {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_line {label} {
+  set line [format "%-18s" $label]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    append line [format "  %s setup %6.1f hold %6.1f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts $line
+  return $line
+}
+
+proc db_pin {pin} {
+  sta::sta_to_db_pin $pin
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc micron {value} {
+  expr {double($value) / $::units}
+}
+
+# Data pins over a slew limit at one corner, from the check report with the
+# limit tightened for the session: {pin limit slew}. The SDC sets no limit of
+# its own, so the kit's 320 ps is put back after. A line of the report that
+# is not understood stops the stage.
+proc slew_violators {corner limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable text "report_check_types -max_slew -violators -scenes $corner -digits 1"
+  set_max_transition 320 [current_design]
+  set found {}
+  set section 0
+  foreach line [split $text \n] {
+    if {[regexp {^max slew} $line]} {
+      set section 1
+      continue
+    }
+    if {!$section || [regexp {^(Pin|-+|\s*)$} $line] || [regexp {^Pin\s} $line]} continue
+    if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)$} $line -> name pin_limit slew slack]} {
+      lappend found [list $name $pin_limit $slew]
+    } else {
+      error "close: unknown line in the slew report: $line"
+    }
+  }
+  return $found
+}
+
+# Register clock pins over a slew at one corner, rise or fall: {pin slew},
+# the pin as an STA object
+proc clock_slew_violators {corner limit} {
+  sta::worst_slack_cmd max
+  set scenes [list [sta::find_scene $corner]]
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $scenes max 0 3], [$vertex slew_scenes_string fall $scenes max 0 3])}]
+    if {$slew > $limit} {
+      lappend found [list $pin $slew]
+    }
+  }
+  return $found
+}
+
+# Where every cell stands and what every net connects
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc snapshot {} {
+  global block places connections
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# Unchanged cells are locked, so that only new cells and those of a new size
+# move
+proc legalize_changes {} {
+  global block places
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] \
+        && [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc changed_nets {} {
+  global block places connections
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $places [$inst getName]]} {
+          set touched 1
+          break
+        }
+        set was [dict get $places [$inst getName]]
+        if {[lrange $was 0 1] ne [$inst getLocation] || [lindex $was 2] ne [[$inst getMaster] getName]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# Port registers: the register clock pins at the start or end of a timed
+# path from an input port or to an output port. The clock ports, the resets
+# (bounded by set_max_delay, not by a budget) and the scan controls (held
+# by case analysis or free of a budget) are left out.
+proc port_register_clocks {} {
+  set clocks {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clocks [get_full_name [$pin instance]] $pin
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk reg_clk rst_n reg_rst_n scan_en scan_mode}} continue
+    lappend inputs $port
+  }
+  set found {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    set inst [get_full_name [$pin instance]]
+    if {[dict exists $clocks $inst]} {
+      dict set found $inst [dict get $clocks $inst]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {[$pin is_top_level_port]} continue
+    set inst [get_full_name [$pin instance]]
+    if {[dict exists $clocks $inst]} {
+      dict set found $inst [dict get $clocks $inst]
+    }
+  }
+  return [dict values $found]
+}
+
+# Clock arrival of a register clock pin at each corner, midway between early
+# and late, in ps: {corner ps}
+proc clock_arrivals {pin} {
+  set found {}
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock by_corner} $times {
+    if {$clock ne "clk"} continue
+    dict for {corner seconds} $by_corner {
+      dict set found $corner [sta::time_sta_ui $seconds]
+    }
+  }
+  return $found
+}
+
+# The edits of one round; each returns a list of lines for the report
+proc move_late_port_registers {} {
+  global block port_target
+  sta::worst_slack_cmd max
+  set pins [port_register_clocks]
+  set arrivals {}
+  set sums {}
+  foreach pin $pins {
+    set times [clock_arrivals $pin]
+    if {![dict size $times]} continue
+    dict set arrivals $pin $times
+    dict for {corner time} $times {
+      dict lappend sums $corner $time
+    }
+  }
+  set means {}
+  dict for {corner times} $sums {
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set lines [list [format "port registers: %d on clk, mean %s" [dict size $arrivals] \
+    [join [lmap {corner mean} $means {format "%s %.1f ps" $corner $mean}] ", "]]]
+  dict for {pin times} $arrivals {
+    set late -Inf
+    dict for {corner time} $times {
+      set late [expr {max($late, $time - [dict get $means $corner])}]
+    }
+    if {$late <= $port_target} continue
+    set iterm [db_pin $pin]
+    set leaf [$iterm getNet]
+    set buffer [driver_of $leaf]
+    if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+      lappend lines [format "  %s %.1f ps late, not moved: its clock net has no buffer driver" [get_full_name $pin] $late]
+      continue
+    }
+    set parent [[[$buffer getInst] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    lappend lines [format "  %s %.1f ps late, moved from %s to %s" [get_full_name $pin] $late [$leaf getName] [$parent getName]]
+  }
+  return $lines
+}
+
+# A clock net behind a buffer whose sinks (flops, clock gates or the buffers
+# of memories) see more than the target at the typical corner gets a copy of
+# its buffer at the centroid of the farther half of its sinks, which the copy
+# then drives.
+proc split_slow_leaves {} {
+  global block clock_slew_target
+  set slow_nets {}
+  foreach entry [clock_slew_violators typical $clock_slew_target] {
+    lassign $entry pin slew
+    set iterm [db_pin $pin]
+    set net [$iterm getNet]
+    if {![dict exists $slow_nets [$net getName]] || [dict get $slow_nets [$net getName]] < $slew} {
+      dict set slow_nets [$net getName] $slew
+    }
+  }
+  set lines {}
+  dict for {name worst} $slow_nets {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend lines [format "  %s %.1f ps, not split: not driven by a buffer" $name $worst]
+      continue
+    }
+    set buffer [$driver getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 4} {
+      lappend lines [format "  %s %.1f ps, not split: %d sinks" $name $worst [llength $sinks]]
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set ranked {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      lappend ranked [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm $x $y]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
+    set copy_net [odb::dbNet_create $block "${name}_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      lassign $entry - iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend lines [format "  %s %.1f ps, %d of %d sinks to %s" $name $worst [llength $far] [llength $sinks] [$copy getName]]
+  }
+  global_connect
+  return [linsert $lines 0 "clock leaves over $clock_slew_target ps at typical: [dict size $slow_nets]"]
+}
+
+# A data pin over the slew target at the slow corner: its driver takes the
+# next size where there is one; otherwise a buffer beside the driver takes
+# the pins that miss.
+proc repair_data_slew {} {
+  global block db slew_target buffer_sizes
+  set by_net {}
+  foreach entry [slew_violators slow $slew_target] {
+    lassign $entry name limit slew
+    set pin [sta::get_port_pin_error pin $name]
+    if {[$pin is_top_level_port]} {
+      dict lappend by_net $name [list $pin $slew]
+      continue
+    }
+    set iterm [db_pin $pin]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    dict lappend by_net [[$iterm getNet] getName] [list $pin $slew]
+  }
+  set lines [list "data nets over $slew_target ps at slow: [dict size $by_net]"]
+  set index 0
+  dict for {name entries} $by_net {
+    set net [$block findNet $name]
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    if {$net eq "NULL"} {
+      lappend lines [format "  %s %.1f ps, a port, left" $name $worst]
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      lappend lines [format "  %s %.1f ps, driven by a port, left" $name $worst]
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set bigger ""
+    if {[regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem size suffix flavour]} {
+      foreach step {1 2 3 4 6 8} {
+        set candidate [$db findMaster $stem[expr {$size + $step}]$suffix$flavour]
+        if {$candidate ne "NULL" && [$candidate getWidth] > 0} {
+          set bigger $candidate
+          break
+        }
+      }
+    }
+    if {$bigger ne "" && ![string match BUFx24* $master]} {
+      $inst swapMaster $bigger
+      lappend lines [format "  %s %.1f ps, driver %s from %s to %s" $name $worst [$inst getName] $master [$bigger getName]]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    # The loads that miss, or every load where only the driver's own pin
+    # was over the limit
+    set loads {}
+    foreach entry $entries {
+      set pin [lindex $entry 0]
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    if {![llength $loads]} {
+      set loads [get_pins -of_objects [get_nets -of_objects [lindex $entries 0 0]] -filter "direction == input"]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list [micron $x] [micron $y]] \
+      -buffer_name close_slew_buffer$index -net_name close_slew_net$index
+    incr index
+    lappend lines [format "  %s %.1f ps, %d pins to a buffer beside its driver %s" $name $worst [llength $loads] [$inst getName]]
+  }
+  return $lines
+}
+
+# Setup misses at any corner are repaired by sizing alone, which leaves
+# every net as it is routed, so the extracted wires still hold.
+proc repair_setup {} {
+  set worst Inf
+  foreach corner $::corners {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]])}]
+  }
+  set line [format "setup: worst %.1f ps" $worst]
+  if {$worst >= 2.0} {
+    return [list "$line, no repair"]
+  }
+  repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
+  set after Inf
+  foreach corner $::corners {
+    set after [expr {min($after, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]])}]
+  }
+  return [list [format "%s, %.1f ps after sizing" $line $after]]
+}
+
+# An endpoint short of the hold target at any corner gets a delay cell beside
+# its pin, a larger one while the slow corner's setup at that pin allows,
+# and a second one only where the largest is not enough.
+proc hold_endpoints {hold_target} {
+  global corners
+  set found {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_target \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      set name [get_full_name $pin]
+      if {![dict exists $found $name] || [lindex [dict get $found $name] 0] > $slack} {
+        dict set found $name [list $slack $pin]
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_slack {pin side} {
+  set worst Inf
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc repair_hold {round hold_target} {
+  global hold_cells db units
+  set endpoints [hold_endpoints $hold_target]
+  set lines [list [format "hold endpoints under %.1f ps: %d" $hold_target [dict size $endpoints]]]
+  set index 0
+  dict for {name entry} $endpoints {
+    lassign $entry slack pin
+    if {[$pin is_top_level_port]} {
+      lappend lines [format "  %s %.1f ps, an output port, left" $name $slack]
+      continue
+    }
+    set iterm [db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set cells {}
+    set hold $slack
+    set setup [pin_slack $pin max]
+    # Setup at the pin may not fall below 3 ps, or below what it was
+    set floor [expr {min(3.0, $setup)}]
+    for {set count 0} {$count < 3 && $hold < $hold_target} {incr count} {
+      set original [$iterm getNet]
+      insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -location [list [micron $x] [micron $y]] \
+        -buffer_name close_hold_${round}_$index -net_name close_hold_net_${round}_$index
+      incr index
+      # insert_buffer may add a number to the names it is given and puts the
+      # cell in the load's module, so the new cell is found as the driver of
+      # the pin's new net.
+      set inst [[driver_of [$iterm getNet]] getInst]
+      if {![string match *close_hold_* [$inst getName]]} {
+        error "close: no delay cell drives [get_full_name $pin] after insert_buffer, but [$inst getName] on net [[$iterm getNet] getName]"
+      }
+      set chosen ""
+      foreach cell $hold_cells {
+        $inst swapMaster [$db findMaster $cell]
+        set trial_hold [pin_slack $pin min]
+        set trial_setup [pin_slack $pin max]
+        if {$trial_setup < $floor} break
+        set chosen $cell
+        set hold $trial_hold
+        set setup $trial_setup
+        if {$hold >= $hold_target} break
+      }
+      if {$chosen eq ""} {
+        # Even the smallest cell costs too much setup: the cell comes out
+        # again and the pin keeps its old net.
+        set new_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $original
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $new_net
+        set hold [pin_slack $pin min]
+        set setup [pin_slack $pin max]
+        lappend cells "none (setup)"
+        break
+      }
+      $inst swapMaster [$db findMaster $chosen]
+      lappend cells $chosen
+    }
+    lappend lines [format "  %s %.1f ps, %s: hold %.1f ps, setup %.1f ps" $name $slack [join $cells ", "] $hold $setup]
+  }
+  return $lines
+}
+
+# Misses of sign-off's own limits on the current wires: setup and hold at any corner,
+# data slew at the slow corner, clock pin slew at the typical corner
+proc sign_off_misses {} {
+  set setup 0
+  foreach corner $::corners {
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] < 0.0} {
+      incr setup
+    }
+  }
+  expr {$setup + [dict size [hold_endpoints 0.0]] + [llength [slew_violators slow 320.0]] \
+    + [llength [clock_slew_violators typical 60.0]]}
+}
+
+# Route what changed, extract every net and read the new parasitics
+# Every data net and the changed clock nets lose their wires and are routed
+# again on their global-route guides; the other clock nets keep theirs. With
+# only the changed nets' wires taken off, the router stopped on a pin without
+# access among the old wires at the top (DRT-1231, runs/boldo_sce-eco-1.rst),
+# and in a trial of this stage on the routed tile it ended with broken
+# connections on 93 nets and a crash.
+proc route_changes {round} {
+  global block build reports
+  legalize_changes
+  set changed [changed_nets]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK" && [lsearch -exact $changed $net] < 0} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets $net
+  }
+  # A global route of every net, so that a clock net that keeps its wires
+  # still has guides where the router needs to move them. With guides for
+  # the changed nets alone (global_route -end_incremental), a trial on the
+  # routed tile broke 37 of the kept clock nets (DRT-0206).
+  global_route -congestion_report_file $reports/close.congestion.rpt
+  set threads [ord::thread_count]
+  set_thread_count $::env(BOLDO_ROUTE_THREADS)
+  set start [clock seconds]
+  set drc $reports/close.drc.$round.rpt
+  file delete $drc
+  # The touch-up stage routed so with its clock nets kept. A trial of this
+  # stage on the routed tile, with 329 delay cells, broke 39 of the kept
+  # clock nets there (DRT-0206); where that happens, every signal net, the
+  # clock nets too, loses its wires and is routed again, as the ECO does.
+  set clocks_kept 1
+  if {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+    puts "close: detailed routing with the clock nets kept stopped ($message); every signal net is routed again"
+    set clocks_kept 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete $drc
+    detailed_route -output_drc $drc -verbose 1
+  }
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+  set_thread_count $threads
+  set markers 0
+  if {[file exists $drc]} {
+    set file [open $drc]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  if {$markers} {
+    write_db $build/7_2_close.failed.odb
+    error "close: $markers violations remain after detailed routing in round $round, see $drc"
+  }
+  global_connect
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $build/7_2_close.spef
+  read_parasitics $build/7_2_close.spef
+  return [format "round %d: %d nets changed, %s routed again, %.1f min of detailed routing on %d threads" \
+    $round [llength $changed] [expr {$clocks_kept ? "[llength $nets] nets (the unchanged clock nets kept)" : "every signal net"}] \
+    $minutes $::env(BOLDO_ROUTE_THREADS)]
+}
+
+define_process_corner -ext_model_index 0 X
+file delete $build/7_2_close.spef
+read_parasitics $build/7_1_eco.spef
+set report_lines [list "level                $level" [slack_line "eco, extracted"]]
+
+# Rounds
+# The first round takes the clock and slew edits, which move hold; every
+# round takes the hold endpoints that remain.
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  if {$round > 1 && ![sign_off_misses]} {
+    lappend report_lines "round $round: not needed, sign-off's limits are met on the extracted wires"
+    break
+  }
+  snapshot
+  set lines {}
+  if {$round == 1} {
+    lappend lines {*}[move_late_port_registers]
+    lappend lines {*}[split_slow_leaves]
+  }
+  lappend lines {*}[repair_data_slew]
+  lappend lines {*}[repair_setup]
+  # The first round judges hold on the old wires of the clock nets that it
+  # changed, so it aims 4 ps higher.
+  lappend lines {*}[repair_hold $round [expr {$round == 1 ? $hold_target + 4.0 : $hold_target}]]
+  set changes [llength [changed_nets]]
+  foreach line $lines {
+    puts "close: $line"
+  }
+  lappend report_lines {*}$lines
+  if {!$changes} {
+    lappend report_lines "round $round: nothing to change"
+    break
+  }
+  lappend report_lines [route_changes $round]
+  lappend report_lines [slack_line "round $round"]
+}
+
+check_supplies close
+finish_stage close 7_2_close.odb
+if {![file exists $build/7_2_close.spef]} {
+  file copy -force $build/7_1_eco.spef $build/7_2_close.spef
+}
+
+# What remains on the final wires
+set remaining {}
+lappend remaining "hold endpoints under $hold_target ps: [dict size [hold_endpoints $hold_target]]"
+lappend remaining "data pins over $slew_target ps at slow: [llength [slew_violators slow $slew_target]]"
+lappend remaining "clock pins over $clock_slew_target ps at typical: [llength [clock_slew_violators typical $clock_slew_target]]"
+lappend report_lines {*}$remaining
+lappend report_lines [format "cell area            %.1f um2" [cell_area]]
+
+set report [open $reports/close.rpt w]
+puts $report [join $report_lines \n]
+close $report
+puts [read [open $reports/close.rpt]]
+
+set timing $reports/close.timing.rpt
+file delete $timing
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 >> $timing
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 >> $timing
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $timing

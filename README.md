@@ -74,7 +74,7 @@ Other targets:
 | --- | --- |
 | `make tile-place`, `make top-place` | the flow stages up to placement, each stage's database under build/ |
 | `make tile-final`, `make tile-views` | the tile's routed database and GDS, and its LEF and Liberty at the slow, typical and fast corners |
-| `make top-final`, `make top-views` | the same for the top, with its timing ECO and touch-up stages ahead of finishing |
+| `make top-final`, `make top-views` | the same for the top, with its timing ECO and closing ECO stages ahead of finishing |
 | `make handoff` (or `handoff-tile`, `handoff-top`) | GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes in build/handoff/LEVEL/, with a manifest of SHA-256 sums and the commit |
 | `make signoff` | both levels rebuilt to GDS where needed, `signoff` on each, then our own checks on the final netlists, with one summary line a check |
 | `make check-four-state-final`, `check-latency-final`, `check-scan-final`, `check-fanout-final`, `check-vt-final`, `check-flat-timing` | each of those own checks alone |
