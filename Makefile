@@ -6,7 +6,7 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci ci-function ci-flow lint model bench-columns2 cases docs signoff-bench early-tile early-top vt-share own-checks clean
+.PHONY: all ci ci-function ci-flow lint model bench-columns2 cases docs signoff-bench early-tile early-top vt-share scan-cases own-checks clean
 .PHONY: signoff signoff-tile signoff-top check-four-state-final check-latency-final check-scan-final check-scan-tile-final
 .PHONY: check-scan-top-final check-fanout-final check-vt-final check-vt-tile-final check-vt-top-final check-flat-timing
 
@@ -68,6 +68,29 @@ early-top: $(BUILD)/boldo_sce/1_synth.odb
 	signoff run signoff/boldo_sce.toml --early build/boldo_sce/1_synth.v -D tile_views=$(patsubst $(BOLDO_ROOT)/%,%,$(TILE_VIEWS)) $(TILE_EARLY_MODEL) \
 	  -j $(THREADS) --out build/signoff/early-top
 
+# The scan shift check on small netlists, each good one passing and each bad
+# one failing
+SCAN_GOOD_TILE = tile tile_deep_clock
+SCAN_BAD_TILE = tile_cut tile_gate_closed tile_negedge tile_enable_low tile_unknown_cell
+SCAN_GOOD_TOP = top
+SCAN_BAD_TOP = top_mixed_clocks top_synchronizer top_tile_first
+SCAN_CASES = tests/cases/scan_shift
+
+scan-cases:
+	@mkdir -p build/scan_check
+	@for name in $(SCAN_GOOD_TILE); do \
+	  SCAN_WORK=build/scan_check/cases/$$name scripts/scan_shift.sh boldo_tile $(SCAN_CASES)/$$name.v > build/scan_check/$$name.log 2>&1 \
+	    || { tail -5 build/scan_check/$$name.log; echo "scan case $$name failed"; exit 1; }; echo "scan case $$name passes"; done
+	@for name in $(SCAN_BAD_TILE); do \
+	  ! SCAN_WORK=build/scan_check/cases/$$name scripts/scan_shift.sh boldo_tile $(SCAN_CASES)/$$name.v > build/scan_check/$$name.log 2>&1 \
+	    || { echo "scan case $$name passed, but must fail"; exit 1; }; echo "scan case $$name fails"; done
+	@for name in $(SCAN_GOOD_TOP); do \
+	  SCAN_WORK=build/scan_check/cases/$$name scripts/scan_shift.sh boldo_sce $(SCAN_CASES)/$$name.v $(SCAN_CASES)/tile.v > build/scan_check/$$name.log 2>&1 \
+	    || { tail -5 build/scan_check/$$name.log; echo "scan case $$name failed"; exit 1; }; echo "scan case $$name passes"; done
+	@for name in $(SCAN_BAD_TOP); do \
+	  ! SCAN_WORK=build/scan_check/cases/$$name scripts/scan_shift.sh boldo_sce $(SCAN_CASES)/$$name.v $(SCAN_CASES)/tile.v > build/scan_check/$$name.log 2>&1 \
+	    || { echo "scan case $$name passed, but must fail"; exit 1; }; echo "scan case $$name fails"; done
+
 # Own checks that need no layout, each also run on a bad input
 own-checks: vt-share
 	scripts/four_state.sh rtl
@@ -79,7 +102,7 @@ own-checks: vt-share
 ci: lint model docs own-checks
 	$(MAKE) -j 2 TILE_VIEW_SOURCE=placed ci-function ci-flow
 
-ci-function: signoff-bench
+ci-function: signoff-bench scan-cases
 
 ci-flow: early-tile early-top ci-floorplan
 

@@ -2,6 +2,7 @@
 """Scan chains of boldo_tile or boldo_sce, traced through the netlist and checked against a shift simulation."""
 
 import argparse
+import gzip
 import json
 import re
 import sys
@@ -722,6 +723,52 @@ def summarize(args):
     return 1 if failed else 0
 
 
+def liberty_text(path):
+    opener = gzip.open if str(path).endswith(".gz") else open
+    with opener(path, "rt", errors="replace") as file:
+        return file.read()
+
+
+def clock_gates(args):
+    """Models of the kit's clock gates for Verilator, which yosys read_liberty leaves out."""
+    modules = []
+    for path in args.liberty:
+        text = liberty_text(path)
+        starts = [(match.start(), match[1]) for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)]
+        for number, (start, cell) in enumerate(starts):
+            end = starts[number + 1][0] if number + 1 < len(starts) else len(text)
+            body = text[start:end]
+            style = re.search(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)", body)
+            if style is None:
+                continue
+            pins = set(re.findall(r'\bpin\s*\(\s*"?(\w+)"?\s*\)', body))
+            output = re.search(r'state_function\s*:\s*"([^"]*)"', body)
+            modeled = (
+                style[1] == "latch_posedge_precontrol"
+                and pins == {"CLK", "ENA", "SE", "GCLK", "IQ"}
+                and output is not None
+                and output[1].replace(" ", "") == "CLK&IQ"
+            )
+            if not modeled:
+                raise SystemExit(f"scan_shift: no model for clock gate {cell} ({style[1]}, pins {sorted(pins)}) in {path}")
+            modules.append(
+                f"module {cell} (GCLK, ENA, SE, CLK);\n"
+                "  output GCLK;\n"
+                "  input ENA, SE, CLK;\n"
+                "  reg enable_q;\n"
+                "  always_latch if (!CLK) enable_q = ENA | SE;\n"
+                "  assign GCLK = CLK & enable_q;\n"
+                "endmodule\n"
+            )
+    if not modules:
+        raise SystemExit(f"scan_shift: no clock gate found in {', '.join(args.liberty)}")
+    with open(args.output, "w") as file:
+        file.write(f"// Made by scripts/scan_shift.py from {', '.join(args.liberty)}\n")
+        file.writelines(modules)
+    print(f"gates: {len(modules)} clock gate models")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -737,8 +784,12 @@ def main():
     summary.add_argument("--log", required=True)
     summary.add_argument("--pattern-bits", type=int, required=True)
     summary.add_argument("--run-status", type=int, default=0)
+    gates = commands.add_parser("gates")
+    gates.add_argument("--liberty", nargs="+", required=True)
+    gates.add_argument("--output", required=True)
     args = parser.parse_args()
-    return trace(args) if args.command == "trace" else summarize(args)
+    actions = {"trace": trace, "summary": summarize, "gates": clock_gates}
+    return actions[args.command](args)
 
 
 if __name__ == "__main__":

@@ -66,7 +66,9 @@ module scan_shift_tb;
     );
   end
 
+`ifndef VERILATOR
   `include "scan_shift_flops.svh"
+`endif
 
   // Traced length and inversion of each chain, a length of 0 for a chain that the trace could not follow
   int chain_length [CHAINS];
@@ -115,31 +117,77 @@ module scan_shift_tb;
   int checked [CHAINS];
   int mismatches [CHAINS];
 
-  task automatic observe(int chain, int cycle, logic value);
+  task automatic observe(int chain, int cycle, logic value, bit known);
     int length = chain_length[chain];
-    if (!$isunknown(value) && first_known[chain] < 0) begin
+    string shown;
+    if (known && first_known[chain] < 0) begin
       first_known[chain] = cycle;
     end
     if (length > 0 && cycle >= length) begin
       checked[chain] += 1;
-      if (value !== (sent[chain][cycle - length] ^ chain_inverting[chain])) begin
+      if (!known || value !== (sent[chain][cycle - length] ^ chain_inverting[chain])) begin
         mismatches[chain] += 1;
         if (mismatches[chain] <= 4) begin
-          $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, value,
+          shown = "x";
+          if (known) begin
+            shown = value ? "1" : "0";
+          end
+          $display("chain %0d cycle %0d: scan_out %s, expected %b", chain, cycle, shown,
                    sent[chain][cycle - length] ^ chain_inverting[chain]);
         end
       end
     end
   endtask
 
+  // There is no X in Verilator, so the script runs its model twice, with every flop
+  // and latch starting at 0 (+record) and then at 1 (+reference). A scan_out bit
+  // counts as known where the two runs agree.
+  logic [CHAINS-1:0] reference [MAX_LENGTH + PATTERN_BITS];
+  bit compared = 1'b0;
+  int record_file = 0;
+
+  task automatic open_runs(int cycles);
+    string path;
+    int file;
+    if ($value$plusargs("record=%s", path)) begin
+      record_file = $fopen(path, "w");
+      if (record_file == 0) begin
+        $display("SCAN-SHIFT ERROR cannot write %s", path);
+        $finish;
+      end
+    end
+    if ($value$plusargs("reference=%s", path)) begin
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        $display("SCAN-SHIFT ERROR cannot open %s", path);
+        $finish;
+      end
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        if ($fscanf(file, "%b\n", reference[cycle]) != 1) begin
+          $display("SCAN-SHIFT ERROR %s ends before clock %0d", path, cycle);
+          $finish;
+        end
+      end
+      $fclose(file);
+      compared = 1'b1;
+    end
+  endtask
+
   initial begin
     int longest;
     int cycles;
+    bit known;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      chain_length[chain] = 0;
+      chain_inverting[chain] = 1'b0;
+    end
     read_chains();
     longest = 1;
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h9E37_79B9 ^ (chain + 1);
       first_known[chain] = -1;
+      checked[chain] = 0;
+      mismatches[chain] = 0;
       if (chain_length[chain] > longest) begin
         longest = chain_length[chain];
       end
@@ -149,7 +197,10 @@ module scan_shift_tb;
       $finish;
     end
     cycles = longest + PATTERN_BITS;
+    open_runs(cycles);
+`ifndef VERILATOR
     annotate_flops();
+`endif
     #(PERIOD / 2);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -159,7 +210,14 @@ module scan_shift_tb;
       end
       #(PERIOD * 0.4);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        observe(chain, cycle, scan_out[chain]);
+        known = !$isunknown(scan_out[chain]);
+        if (compared) begin
+          known &= scan_out[chain] == reference[cycle][chain];
+        end
+        observe(chain, cycle, scan_out[chain], known);
+      end
+      if (record_file != 0) begin
+        $fwrite(record_file, "%b\n", scan_out);
       end
       if (cycle % 512 == 511) begin
         $display("shifted %0d of %0d clocks at %0t", cycle + 1, cycles, $realtime);
@@ -174,6 +232,9 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d length %0d first_known %0d checked %0d mismatches %0d", chain, chain_length[chain],
                first_known[chain], checked[chain], mismatches[chain]);
+    end
+    if (record_file != 0) begin
+      $fclose(record_file);
     end
     $display("SCAN-SHIFT DONE %0d clocks", cycles);
     $finish;

@@ -63,7 +63,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It lints the RTL, runs the reference model's tests, builds the documents,
-runs our own checks (each also on a bad input), runs `signoff` on the bench
+runs our own checks (each also on a bad input, the scan shift check on
+eleven small netlists), runs `signoff` on the bench
 with its coverage and mutants, takes the tile through placement, runs
 `signoff --early` on both levels and holds the placed tile to its floorplan
 and scan targets. A trial in a fresh clone took about 15 minutes at 8 threads.
