@@ -41,3 +41,4 @@ touchup-1,2026-12-21,7a986c7,boldo_sce,touch-up ECO,-7.4,-169.4,-19.0,0,0,9665.5
 signoff-9,2026-12-21,6535cdd,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF PASS, 27 checks, on the tile rebuilt from synthesis on a new machine; the same figures as signoff-7"
 route-7,2026-12-21,a273c83,boldo_sce,routing,-45.8,,-35.9,0,0,9494.2,"extracted; the same inputs as route-6 on a replaced machine routed differently (slow setup -45.8 ps, fast hold -35.9 ps); -2.1 ps setup and -30.3 ps hold after the global-route repair; detailed routing 37.0 min on 8 threads; the build went with the machine"
 eco-3,2026-12-21,a273c83,boldo_sce,ECO,-0.4,,-8.3,0,0,9525.7,"extracted; hold -0.9 ps at SS and -8.3 ps at FF; detailed routing 35.7 min; the closing stage after it had not finished when the machine was replaced"
+signoff-10,2026-12-21,937c9f8,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF PASS, 27 checks, on the tile rebuilt from synthesis on another new machine; the same figures as signoff-9"
