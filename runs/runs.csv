@@ -42,3 +42,7 @@ signoff-9,2026-12-21,6535cdd,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF
 route-7,2026-12-21,a273c83,boldo_sce,routing,-45.8,,-35.9,0,0,9494.2,"extracted; the same inputs as route-6 on a replaced machine routed differently (slow setup -45.8 ps, fast hold -35.9 ps); -2.1 ps setup and -30.3 ps hold after the global-route repair; detailed routing 37.0 min on 8 threads; the build went with the machine"
 eco-3,2026-12-21,a273c83,boldo_sce,ECO,-0.4,,-8.3,0,0,9525.7,"extracted; hold -0.9 ps at SS and -8.3 ps at FF; detailed routing 35.7 min; the closing stage after it had not finished when the machine was replaced"
 signoff-10,2026-12-21,937c9f8,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,"SIGNOFF PASS, 27 checks, on the tile rebuilt from synthesis on another new machine; the same figures as signoff-9"
+place-7,2026-12-21,937c9f8,boldo_sce,placement,0.6,0.0,,,,7871.7,"rebuilt from synthesis on a new machine; 55,398 cells, 40.6%; differs from place-6 of the same inputs"
+clone-4,2026-12-21,937c9f8,boldo_sce,register cloning,0.4,0.0,,,,8039.7,"ideal clocks; 462 copies, 724 buffers removed"
+cts-9,2026-12-21,937c9f8,boldo_sce,clock tree,0.2,0.0,6.9,,,9110.3,"5,363 hold buffers, 1,234 clock buffers; shift hold -2.2 ps at FF after its repair"
+route-8,2026-12-21,937c9f8,boldo_sce,routing,-69.2,-533.0,-20.1,0,0,9516.5,"extracted; -172.3 ps at global route, -15.5 ps after its repair; hold -20.1 ps at SS and -11.6 ps at FF; detailed routing 79.3 min on 8 threads"
