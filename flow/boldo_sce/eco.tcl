@@ -187,20 +187,28 @@ if {$step eq "shift"} {
   repair_timing -hold -hold_margin 5 -verbose
   legalize_changes
   global_route -end_incremental -congestion_report_file $reports/eco_shift.congestion.rpt
-  estimate_parasitics -global_routing
 
   # Second electrical pass
   # The first pass judges the new buffers' nets before they have a global
-  # route. On their routes one scan enable leaf still came out at 450 ps, so
-  # the repair runs again once they are routed.
+  # route. On their routes one scan enable leaf once came out at 450 ps, so
+  # the repair runs again where a slew or capacitance limit is still missed.
+  # On the rebuilt top, the incremental route above left a repaired sorter
+  # net reaching 4 of its 5 pins, and every timing update on global-route
+  # parasitics then stopped on it (RSZ-0074), a full global route in between
+  # too. This pass therefore works on placement estimates, and the func step
+  # routes globally again in a session of its own.
+  estimate_parasitics -placement
   set scan_first [scan_enable_line "shift, first"]
-  global_route -start_incremental
   unset_case_analysis [get_ports scan_mode]
-  repair_design
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$electrical} {
+    repair_design
+  }
   set_case_analysis 1 [get_ports scan_mode]
-  legalize_changes
-  global_route -end_incremental -congestion_report_file $reports/eco_shift.congestion.rpt
-  estimate_parasitics -global_routing
+  if {$electrical} {
+    legalize_changes
+  }
+  puts "shift, first    $electrical slew and capacitance violations on placement estimates"
   set repaired [slack_line "shift, repaired"]
   set scan_repaired [scan_enable_line "shift, repaired"]
   set touched [changed_nets]

@@ -12,17 +12,20 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![boldo_sce routed, 683.1 x 136.6 um](runs/boldo_sce-route.png)
 
-**Status: not signed off.** `boldo_tile` has passed its whole sign-off run
-(SIGNOFF PASS, 27 checks, commit bbfd4a6, with the top's RTL as it now
-stands). The top was rebuilt from synthesis for the misses of its first
-whole run, and its second whole run (runs/boldo_sce-signoff-3.rst) passed 24
-checks, among them equivalence, the RTL match, IR drop, levels, gate-level
-simulation, DRC and LVS. Open are hold misses of 7.9 to 9.0 ps, clock slew
-on the spine's gated leaves and the port skew of four scan head registers,
-and 8 data pins at 344 ps of slew. Touch-up stages on the routed database
-address them. All open items are listed in [signoff/pending](signoff/pending).
-The RTL was frozen at commit 9348382 and has changed once since, for the
-scan head registers (see the specification's RTL freeze section).
+**Status: not signed off.** `boldo_tile` signs off (SIGNOFF PASS, 27
+checks), most recently after a rebuild from synthesis on a new machine
+(run signoff-10, commit 937c9f8). The top's last whole run on record
+(runs/boldo_sce-signoff-3.rst) passed 24 checks, among them equivalence, the
+RTL match, IR drop, levels, gate-level simulation, DRC and LVS. Open there were
+hold misses of 7.9 to 9.0 ps, clock slew on the spine's gated leaves, the port
+skew of four scan head registers and 8 data pins at 344 ps of slew. The
+closing ECO stage (`flow/boldo_sce/close.tcl`) now mends such misses pin by
+pin on the routed database. It ran through on the routed tile as a trial but
+has not yet run on the top, whose rebuild reached its timing ECO
+(runs/boldo_sce-route-8.rst). All open items are listed in
+[signoff/pending](signoff/pending). The RTL was frozen at commit 9348382 and
+has changed once since, for the scan head registers (see the specification's
+RTL freeze section).
 
 ## Targets and results
 
