@@ -53,6 +53,21 @@ included, so its hold figures (-51.8 ps at SS, -124.2 ps at FF) say nothing
 about the routed design. The shift mode's hold was repaired in the first
 pass to +5.0 ps on global-route estimates.
 
+The functional session then added 689 cells (675 of them hold buffers),
+upsized 27 clock buffers and routed every signal net again, on 14 threads
+(``make top-views ROUTE_THREADS=14``), since nothing else of size ran beside
+it:
+
+.. code-block:: text
+
+  func, routed     slow setup -69.2 ps  hold -18.7 ps  fast setup 204.7 ps  hold -11.6 ps  tns -533.0 ps
+  func, extracted  slow setup  -1.2 ps  hold  -1.5 ps  fast setup 212.7 ps  hold  -9.6 ps  tns   -1.7 ps
+  detailed routing     59.6 min on 14 threads
+  cell area            9574.0 um2
+
+These are the misses that the closing stage is meant to mend: setup by
+sizing, and a delay cell at each hold endpoint under its target.
+
 Closing stage tried on the routed tile
 --------------------------------------
 
@@ -81,7 +96,9 @@ which is why the top's closing stage was not reached in this session.
 What was not run
 ----------------
 
-The top's closing stage, finishing, views, its sign-off run and the own
-checks on its final netlist were not run on this build. The top's figures in
+The top's closing stage started on the ECO's database at the end of the
+session and had not finished when it was written. Finishing, views, the
+top's sign-off run and the own checks on its final netlist were not run on
+this build. The top's figures in
 signoff/pending are still those of its run on the touch-up stage's
 database.

@@ -46,3 +46,4 @@ place-7,2026-12-21,937c9f8,boldo_sce,placement,0.6,0.0,,,,7871.7,"rebuilt from s
 clone-4,2026-12-21,937c9f8,boldo_sce,register cloning,0.4,0.0,,,,8039.7,"ideal clocks; 462 copies, 724 buffers removed"
 cts-9,2026-12-21,937c9f8,boldo_sce,clock tree,0.2,0.0,6.9,,,9110.3,"5,363 hold buffers, 1,234 clock buffers; shift hold -2.2 ps at FF after its repair"
 route-8,2026-12-21,937c9f8,boldo_sce,routing,-69.2,-533.0,-20.1,0,0,9516.5,"extracted; -172.3 ps at global route, -15.5 ps after its repair; hold -20.1 ps at SS and -11.6 ps at FF; detailed routing 79.3 min on 8 threads"
+eco-4,2026-12-21,3ea109d,boldo_sce,ECO,-1.2,-1.7,-9.6,0,0,9574.0,"extracted; hold -1.5 ps at SS and -9.6 ps at FF; 56 shift and 689 func cells added, 27 clock buffers upsized; every signal net routed again, 59.6 min on 14 threads (ROUTE_THREADS=14 on make's command line)"
