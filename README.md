@@ -72,7 +72,8 @@ with its coverage and mutants, takes the tile through placement, runs
 `signoff --early` on both levels and holds the placed tile to its floorplan
 and scan targets. A trial of commit 35ff2f3 in a fresh clone, with an empty
 HOME, passed in 26.5 minutes at 8 threads with a 14-thread detailed route
-beside it. An earlier commit, without the scan cases, took 10 minutes alone.
+beside it. Commit 6535cdd, without the scan cases, took 10 minutes on an
+earlier machine.
 
 Other targets:
 
