@@ -91,13 +91,13 @@ through round 1, extraction, the round 2 decision and its reports. The
 detailed routing, with the clock nets kept, took 173 minutes on 4 threads
 while the top's flow ran beside it, about 2.4 times the tile's whole route
 stage. On the top, a round is expected to take over an hour at 14 threads,
-which is why the top's closing stage was not reached in this session.
+so the top's closing stage was started last, after the ECO.
 
 What was not run
 ----------------
 
-The top's closing stage started on the ECO's database at the end of the
-session and had not finished when it was written. Finishing, views, the
+The top's closing stage started on the ECO's database after it, and
+had not finished when this record was written. Finishing, views, the
 top's sign-off run and the own checks on its final netlist were not run on
 this build. The top's figures in
 signoff/pending are still those of its run on the touch-up stage's
