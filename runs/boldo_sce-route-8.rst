@@ -93,11 +93,36 @@ while the top's flow ran beside it, about 2.4 times the tile's whole route
 stage. On the top, a round is expected to take over an hour at 14 threads,
 so the top's closing stage was started last, after the ECO.
 
+Closing stage on the top
+------------------------
+
+Round 1 of the closing stage then ran on the ECO's database. Its edits were
+the ones it was written for: the four late scan head registers moved one
+level up their clock tree (58.7 ps after the port registers' mean), nine
+clock leaves split (up to 130.6 ps of slew at TT), 13 data nets sized, setup
+brought from -27.8 to +4.5 ps by sizing, and delay cells at 204 hold
+endpoints. Every data net was then routed again with the unchanged clock
+nets kept (about 49 minutes on 14 threads) and extracted:
+
+.. code-block:: text
+
+  round 1   slow setup -65.9 hold -18.0  typical setup 153.3 hold -28.6  fast setup 217.1 hold -33.7
+
+That is far worse than the ECO's extracted result (-1.2 ps setup, -9.6 ps
+hold at FF). The edits were judged pin by pin on the ECO's wires, but the new
+route of every data net moves each path by tens of ps, so the next route
+decides the result more than the edits. On the tile the method met the trial's
+targets, but there too the worst hold (8.1 ps) fell well short of the 17 to
+26 ps predicted at the pins. Routing only the changed nets
+again is what the edits need. At the top this stopped earlier on a pin
+without access (DRT-1231, runs/boldo_sce-eco-1.rst), so the nets named in
+such an error must lose their wires too, and the route must run again. Round 2
+had not finished when this record was written.
+
 What was not run
 ----------------
 
-The top's closing stage started on the ECO's database after it, and
-had not finished when this record was written. Finishing, views, the
+The closing stage's second round, finishing, views, the
 top's sign-off run and the own checks on its final netlist were not run on
 this build. The top's figures in
 signoff/pending are still those of its run on the touch-up stage's

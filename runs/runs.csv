@@ -47,3 +47,4 @@ clone-4,2026-12-21,937c9f8,boldo_sce,register cloning,0.4,0.0,,,,8039.7,"ideal c
 cts-9,2026-12-21,937c9f8,boldo_sce,clock tree,0.2,0.0,6.9,,,9110.3,"5,363 hold buffers, 1,234 clock buffers; shift hold -2.2 ps at FF after its repair"
 route-8,2026-12-21,937c9f8,boldo_sce,routing,-69.2,-533.0,-20.1,0,0,9516.5,"extracted; -172.3 ps at global route, -15.5 ps after its repair; hold -20.1 ps at SS and -11.6 ps at FF; detailed routing 79.3 min on 8 threads"
 eco-4,2026-12-21,3ea109d,boldo_sce,ECO,-1.2,-1.7,-9.6,0,0,9574.0,"extracted; hold -1.5 ps at SS and -9.6 ps at FF; 56 shift and 689 func cells added, 27 clock buffers upsized; every signal net routed again, 59.6 min on 14 threads (ROUTE_THREADS=14 on make's command line)"
+close-1,2026-12-22,9b3b135,boldo_sce,closing ECO,-65.9,,-33.7,0,0,,"round 1 only, extracted: hold -18.0 ps at SS, -28.6 ps at TT, -33.7 ps at FF, against -1.2 ps setup and -9.6 ps hold before it; 4 port registers moved, 9 clock leaves split, 13 data nets sized, 204 hold endpoints; every data net routed again with the clock nets kept, about 49 min on 14 threads; round 2 was not run to its end"

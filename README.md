@@ -20,9 +20,10 @@ RTL match, IR drop, levels, gate-level simulation, DRC and LVS. Open there were
 hold misses of 7.9 to 9.0 ps, clock slew on the spine's gated leaves, the port
 skew of four scan head registers and 8 data pins at 344 ps of slew. The
 closing ECO stage (`flow/boldo_sce/close.tcl`) now mends such misses pin by
-pin on the routed database. It ran through on the routed tile as a trial but
-has not yet run on the top, whose rebuild reached its timing ECO
-(runs/boldo_sce-route-8.rst). All open items are listed in
+pin on the routed database. It ran through on the routed tile as a trial. On
+the rebuilt top its first round made timing worse (setup -65.9 ps, hold
+-33.7 ps at FF, against -1.2 and -9.6 ps after the ECO), because every data
+net is routed again after the edits (runs/boldo_sce-route-8.rst). All open items are listed in
 [signoff/pending](signoff/pending). The RTL was frozen at commit 9348382 and
 has changed once since, for the scan head registers (see the specification's
 RTL freeze section).
