@@ -15,6 +15,9 @@ BUILD := $(BOLDO_ROOT)/build
 override NUM_CORES := 4
 override TOP_CORES := 8
 override ROUTE_THREADS := 8
+# The top's detailed routing alone takes 14 threads: no other stage runs
+# beside it in a build, and its routes take about an hour even at that count.
+override TOP_ROUTE_THREADS := 14
 
 # Libraries of the three flavours that synthesis may use, by corner
 SLOW_LIBS := $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))

@@ -45,7 +45,7 @@ $(TOP_BUILD)/7_0_groute.odb: $(TOP_BUILD)/6_cts.odb $(STAMPS)/top_route
 	$(call run_stage,boldo_sce,flow/boldo_sce/route.tcl,7_0_groute,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_STEP=global)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_0_groute.odb $(STAMPS)/top_route
-	$(call run_stage,boldo_sce,flow/boldo_sce/route.tcl,7_route,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_STEP=detailed BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_stage,boldo_sce,flow/boldo_sce/route.tcl,7_route,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_STEP=detailed BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS))
 	cp $(TOP_BUILD)/reports/route.png $(BOLDO_ROOT)/runs/boldo_sce-route.png
 
 # Timing ECO on the routed database, one session a mode: the shift repair
@@ -54,14 +54,14 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_0_groute.odb $(STAMPS)/top_route
 $(eval $(call stamp_rule,top_eco,$(BOLDO_ROOT)/flow/boldo_sce/eco.tcl))
 $(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_eco
 	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco_shift,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ECO_STEP=shift)
-	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS) BOLDO_ECO_STEP=func)
+	$(call run_stage,boldo_sce,flow/boldo_sce/eco.tcl,7_1_eco,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_ECO_STEP=func)
 
 # Closing ECO on the ECO's extracted wires: setup by sizing, hold, slew, late
 # port registers and slow clock leaves, mended at the pins that miss, with
 # only the changed nets routed again.
 $(eval $(call stamp_rule,top_close,$(BOLDO_ROOT)/flow/boldo_sce/close.tcl))
 $(TOP_BUILD)/7_2_close.odb: $(TOP_BUILD)/7_1_eco.odb $(STAMPS)/top_close
-	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS))
 
 # The tile's own layout goes into the top's GDS. The fanout report is written
 # here but judged by check-fanout-final, so that a miss does not stop the
