@@ -95,11 +95,11 @@ the LEF.
 Placing the block
 =================
 
-The outline as built is 683.1 x 136.62 um (5.00:1), with its core 2.16 um
-inside every edge (floorplan of run place-7). The specification's limits set
-a goal of at most 84,000 um2 for it, 648.0 x 129.6 um, which the current
-build does not meet, so the outline may change. The pin positions below are
-for the outline as built.
+The outline is 648.0 x 129.6 um (83,980.8 um2, 5.00:1), within the
+specification's limit of 84,000 um2, and the core is 2.16 um inside every
+edge. The outline and the pin positions below are taken from the floorplan
+of the current flow, commit 3812096. The routed block has not yet been
+signed off.
 
 The block is placed R0, its long edges north and south. The north edge
 abuts the neighbor-map builder, which the 330 ps budget of the ``nbr_`` port
@@ -110,7 +110,7 @@ on the west, with its bump positions mirrored too. Every signal pin is a
 shape on the outline, two tracks apart (0.096 um), and the pins of a group
 follow one another in the order of their names.
 
-.. list-table:: Pins, in um from the block's lower left corner (floorplan of run place-7)
+.. list-table:: Pins, in um from the block's lower left corner (the floorplan of the current flow, commit 3812096)
    :header-rows: 1
    :widths: 12 36 10 10 32
 
@@ -123,32 +123,32 @@ follow one another in the order of their names.
      - ``nbr_data``, ``nbr_ready``, ``nbr_valid``
      - 258
      - M5
-     - x 329.340 to 354.012
+     - x 311.772 to 336.444
    * - south
      - ``ld_data``, ``ld_ready``, ``ld_type``, ``ld_valid``
      - 260
      - M5
-     - x 278.268 to 303.132
+     - x 269.436 to 294.300
    * - south
      - ``clk``, ``rst_n``
      - 2
      - M5
-     - x 341.532 and 341.628
+     - x 323.964 and 324.060
    * - south
      - ``res_data``, ``res_ready``, ``res_valid``
      - 258
      - M5
-     - x 379.932 to 404.604
+     - x 353.628 to 378.300
    * - west
-     - ``reg_`` (``reg_clk`` at y 67.644, ``reg_rst_n`` at y 70.908)
+     - ``reg_`` (``reg_clk`` at y 60.636, ``reg_rst_n`` at y 63.900)
      - 77
      - M4
-     - y 66.780 to 74.076
+     - y 59.772 to 67.068
    * - east
      - ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
      - 36
      - M4
-     - y 68.988 to 72.348
+     - y 65.532 to 68.892
 
 Nothing of the chip may lie inside the outline. The block's rows stop at its
 core edge, so the chip's own cells may stand against the outline. The LEF
@@ -192,12 +192,12 @@ Clocks
      - ``shift``
      - insertion at SS and FF
    * - ``clk``
-     - south, x 341.532
+     - south, x 323.964
      - 943 ps
      - 10 ns
      - to be measured on the final run
    * - ``reg_clk``
-     - west, y 67.644
+     - west, y 60.636
      - 4.0 ns
      - 10 ns
      - to be measured on the final run
@@ -325,9 +325,9 @@ the top's own cells as in the tile.
 Sign-off fed the mesh from the chip's bumps, modelled as sources on the M9
 straps under each bump's 16 um pad. Each rail's bumps stand on a 50 um grid
 centred on the block, ``VSS`` 25 um from ``VDD`` in both directions. With
-the outline as built, the ``VDD`` bumps are at x = 41.55 + 50i (i = 0 to 12)
-and y = 18.31, 68.31 and 118.31, and the ``VSS`` bumps at x = 16.55 + 50i
-(i = 0 to 13) and y = 43.31 and 93.31, in um from the lower left corner. The
+the 648.0 x 129.6 um outline, the ``VDD`` bumps are at x = 24 + 50i (i = 0 to 12)
+and y = 14.8, 64.8 and 114.8, and the ``VSS`` bumps at x = 49 + 50i
+(i = 0 to 11) and y = 39.8 and 89.8, in um from the lower left corner. The
 chip's bumps must stand where these do, or the drop figures below no longer
 hold.
 
@@ -447,8 +447,8 @@ Open items
 * The top's final database, its LEF and Liberty views and its hand-off have
   not been made, and the read-back has run only on the tile's views. Every
   figure marked above is to be measured on the final run.
-* The outline may shrink towards the 648.0 x 129.6 um goal of the
-  specification's limits, which would move every pin and bump position.
+* The outline and the pin positions are those of the current floorplan.
+  The final database must confirm them, and the read-back reports both.
 * The memories' Liberty views are typical-only, and their cells are empty in
   the GDS. Chip-level DRC and LVS must take them as the kit's black boxes.
 * The Liberty views carry no supply pin attributes, and list ``VDD`` and
