@@ -106,7 +106,7 @@ foreach net [$block getNets] {
 # Unchanged cells are locked, so that only new and resized cells move and as
 # few routed nets as possible lose their wires. Upsized clock buffers, which
 # the tree left firm, are released for it.
-proc legalize_changes {} {
+proc legalize_changes {{displacement {}}} {
   global block places
   set locked {}
   foreach inst [$block getInsts] {
@@ -117,7 +117,11 @@ proc legalize_changes {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  if {[llength $displacement]} {
+    detailed_placement -max_displacement $displacement
+  } else {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -168,6 +172,24 @@ proc changed_cells {} {
   return [list $added $resized]
 }
 
+# Repair of slew, capacitance and fanout
+# A repeater that repair_design puts on a route over a tile can lie more than
+# its own legalizer's reach (100 rows, 27 um) from the nearest row: on the
+# 52% top, 33 repeaters of long nets over u_tile_1 stopped the shift step so
+# (DPL-0036). Those then go to the nearest free sites within 150 um, every
+# cell that was there before the repair staying where it is.
+proc repair_design_legalized {} {
+  if {![catch {repair_design} message]} {
+    return 0
+  }
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "eco: repair_design stopped in its legalization ($message), legalized again within 150 um"
+  legalize_changes {150 150}
+  return 1
+}
+
 if {$step eq "shift"} {
   set scan_before [scan_enable_line "shift, routed"]
 
@@ -182,7 +204,7 @@ if {$step eq "shift"} {
   # scan_mode is a constant in both modes, so its buffer tree is seen only
   # with the case analysis lifted. Sign-off judges its slews all the same.
   unset_case_analysis [get_ports scan_mode]
-  repair_design
+  set stranded [repair_design_legalized]
   set_case_analysis 1 [get_ports scan_mode]
   repair_timing -hold -hold_margin 5 -verbose
   legalize_changes
@@ -203,7 +225,7 @@ if {$step eq "shift"} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   if {$electrical} {
     global_route -start_incremental
-    repair_design
+    incr stranded [repair_design_legalized]
   }
   set_case_analysis 1 [get_ports scan_mode]
   if {$electrical} {
@@ -228,6 +250,7 @@ if {$step eq "shift"} {
 
   set report [open $reports/eco.shift.rpt w]
   puts $report "shift session        $added cells added, $resized resized, $touched nets changed, not routed"
+  puts $report "shift session        repair_design's legalization stopped $stranded times, legalized within 150 um"
   puts $report $before
   puts $report $estimated
   puts $report $repaired
@@ -282,7 +305,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $clock_upsized] clock buffers upsized"
 
 # Repair
-repair_design
+set stranded [repair_design_legalized]
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
 legalize_changes
@@ -422,6 +445,7 @@ set report [open $reports/eco.rpt w]
 puts $report "level                $level"
 puts $report [string trimright [read [open $reports/eco.shift.rpt]]]
 puts $report "func session         $added cells added, $resized resized, [expr {$touched - $shift_touched}] nets changed"
+puts $report "func session         repair_design's legalization stopped $stranded times, legalized within 150 um"
 puts $report "clock buffers        [llength $clock_upsized] upsized"
 foreach line $clock_upsized {
   puts $report "  $line"
