@@ -298,6 +298,75 @@ proc move_late_port_registers {} {
   return $lines
 }
 
+# Hold cells on an input port's trunk
+# The repair before routing put hold cells straight behind some input ports,
+# where they delay every load of the port. On the 52% top, three such cells
+# behind ld_valid (118 ps at SS) held for the loads on one slow clock leaf,
+# and made all 115 setup misses of the ECO's database, into the loader's
+# other registers. Where setup misses through such a chain, the chain comes
+# out, and the hold repair below gives delay cells to the load pins that then
+# need them, beside those pins.
+proc remove_port_hold_cells {} {
+  global block
+  set lines {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set port_net [$bterm getNet]
+    set chain {}
+    set nets {}
+    set tail $port_net
+    while {1} {
+      set loads {}
+      foreach iterm [$tail getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$tail getBTerms]] != ($tail eq $port_net ? 1 : 0)} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} break
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} break
+      lappend chain $inst
+      lappend nets $output
+      set tail $output
+    }
+    if {![llength $chain]} continue
+    set port [get_ports [$bterm getName]]
+    set worst Inf
+    foreach corner $::corners {
+      foreach path [find_timing_paths -from $port -path_delay max -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+    if {$worst >= 2.0} continue
+    foreach iterm [$tail getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+    }
+    foreach inst $chain {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    set after Inf
+    foreach corner $::corners {
+      foreach path [find_timing_paths -from $port -path_delay max -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set after [expr {min($after, [get_property $path slack])}]
+      }
+    }
+    lappend lines [format "port %s: %d hold cells removed from its trunk, setup through it %.1f ps before, %.1f ps after" \
+      [$bterm getName] [llength $chain] $worst $after]
+  }
+  if {![llength $lines]} {
+    lappend lines "port trunks: no hold cells on a trunk with a setup miss"
+  }
+  return $lines
+}
+
 # A clock net behind a buffer whose sinks (flops, clock gates or the buffers
 # of memories) see more than the target at the typical corner gets a copy of
 # its buffer at the centroid of the farther half of its sinks, which the copy
@@ -725,6 +794,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$round == 1} {
     lappend lines {*}[move_late_port_registers]
     lappend lines {*}[split_slow_leaves]
+    lappend lines {*}[remove_port_hold_cells]
   }
   lappend lines {*}[repair_data_slew]
   lappend lines {*}[repair_setup]
