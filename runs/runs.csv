@@ -77,3 +77,4 @@ signoff-11,2026-12-22,b17024a,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,,"SIGNO
 route-9,2026-12-22,d50dd21,boldo_sce,detailed route,-81.2,-2788.5,0.6,0,0,8614.0,0618f7dedc952592,"52% outline (648.0 x 129.6 um), first detailed route at 52%: groute-13 routed with 0 violations in 54.3 min on 14 threads (trial worktree; the flow pins 8), extracted: setup -81.2 ps SS, hold +0.6 ps SS, -3.8 ps FF; no ECO yet"
 signoff-12,2026-12-22,3812096,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"SIGNOFF PASS, 28 checks, signoff 1.6d, on the tile rebuilt from synthesis into an empty build folder on a new machine; the same figures as signoff-11"
 route-10,2026-12-22,3812096,boldo_sce,detailed route,-81.2,-2788.5,0.6,0,0,8614.0,0618f7dedc952592,"the whole flow rebuilt into an empty build folder on a new machine (make top-route): placement, global route and detailed route equal to place-10, groute-13 and route-9 by checksum; detailed routing 18.3 min on 14 threads (runs/build-repeat-2.rst)"
+eco-5,2026-12-22,6b1793c,boldo_sce,ECO,-51.0,-2947.0,-21.6,0,0,8763.7,5c26430164a4c764,"52%, on route-10: hold +6.0 ps at SS and -21.6 ps at FF; 654 cells added, 120 resized, 6,410 nets routed again in 40.7 min on 14 threads; all 115 setup misses from ld_valid through three trunk hold cells (runs/boldo_sce-eco-5.rst)"
