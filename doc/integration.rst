@@ -175,8 +175,10 @@ reaches each pin from outside on the pin's own layer.
    * - Pad
      - free, for the chip's bumps
 
-The obstruction layers of the top's LEF are to be measured on the final
-run, which the read-back reports. The tile's LEF obstructs M1 to M6.
+The top's LEF of run close-3 obstructs M1 to M9, as the read-back reports,
+together with the threshold-voltage implant layers of the cells, which
+carry no routing. Its pins are on M4 and M5, and the supply pins on M9.
+The tile's LEF obstructs M1 to M6.
 
 
 Clocks
@@ -195,18 +197,19 @@ Clocks
      - south, x 323.964
      - 943 ps
      - 10 ns
-     - to be measured on the final run
+     - 192.4 to 642.7 ps at SS, 127.7 to 452.9 ps at FF
    * - ``reg_clk``
      - west, y 60.636
      - 4.0 ns
      - 10 ns
-     - to be measured on the final run
+     - 446.5 to 459.7 ps at SS, 260.7 to 268.2 ps at FF
 
 Each Liberty view gives a clock's insertion as the early and late clock
-tree path of its pin, and the read-back prints both at each corner. The last
-figure on record is the mean ``clk`` arrival at the top's 869 port registers,
-428.1 ps at the slow corner, measured by sign-off on a build before the
-current one (run boldo_sce-signoff-3). The chip's tree should bring ``clk``
+tree path of its pin, and the read-back prints both at each corner. The
+table gives them for the views of run close-3 (commit 4734daf), read back
+by ``make handoff-readback``. The mean ``clk`` arrival at the top's 869 port
+registers was 467.3 ps at SS, 349.5 ps at TT and 284.4 ps at FF, measured by
+the closing stage of that run before its edits. The chip's tree should bring ``clk``
 to the pin earlier, by that insertion, than to its own registers that talk to
 the block, so that both sides of each port see the same edge.
 
