@@ -1,3 +1,3 @@
 # Bump feed points of boldo_sce (um), written by flow/boldo_sce/pdn.tcl
-power.sources.VDD = [["M9", 50.060, 18.310], ["M9", 44.660, 18.310], ["M9", 39.260, 18.310], ["M9", 33.860, 18.310], ["M9", 98.660, 18.310], ["M9", 93.260, 18.310], ["M9", 87.860, 18.310], ["M9", 147.260, 18.310], ["M9", 141.860, 18.310], ["M9", 136.460, 18.310], ["M9", 195.860, 18.310], ["M9", 190.460, 18.310], ["M9", 185.060, 18.310], ["M9", 249.860, 18.310], ["M9", 244.460, 18.310], ["M9", 239.060, 18.310], ["M9", 233.660, 18.310], ["M9", 298.460, 18.310], ["M9", 293.060, 18.310], ["M9", 287.660, 18.310], ["M9", 347.060, 18.310], ["M9", 341.660, 18.310], ["M9", 336.260, 18.310], ["M9", 395.660, 18.310], ["M9", 390.260, 18.310], ["M9", 384.860, 18.310], ["M9", 449.660, 18.310], ["M9", 444.260, 18.310], ["M9", 438.860, 18.310], ["M9", 433.460, 18.310], ["M9", 498.260, 18.310], ["M9", 492.860, 18.310], ["M9", 487.460, 18.310], ["M9", 546.860, 18.310], ["M9", 541.460, 18.310], ["M9", 536.060, 18.310], ["M9", 595.460, 18.310], ["M9", 590.060, 18.310], ["M9", 584.660, 18.310], ["M9", 649.460, 18.310], ["M9", 644.060, 18.310], ["M9", 638.660, 18.310], ["M9", 633.260, 18.310], ["M9", 50.060, 68.310], ["M9", 44.660, 68.310], ["M9", 39.260, 68.310], ["M9", 33.860, 68.310], ["M9", 98.660, 68.310], ["M9", 93.260, 68.310], ["M9", 87.860, 68.310], ["M9", 147.260, 68.310], ["M9", 141.860, 68.310], ["M9", 136.460, 68.310], ["M9", 195.860, 68.310], ["M9", 190.460, 68.310], ["M9", 185.060, 68.310], ["M9", 249.860, 68.310], ["M9", 244.460, 68.310], ["M9", 239.060, 68.310], ["M9", 233.660, 68.310], ["M9", 298.460, 68.310], ["M9", 293.060, 68.310], ["M9", 287.660, 68.310], ["M9", 347.060, 68.310], ["M9", 341.660, 68.310], ["M9", 336.260, 68.310], ["M9", 395.660, 68.310], ["M9", 390.260, 68.310], ["M9", 384.860, 68.310], ["M9", 449.660, 68.310], ["M9", 444.260, 68.310], ["M9", 438.860, 68.310], ["M9", 433.460, 68.310], ["M9", 498.260, 68.310], ["M9", 492.860, 68.310], ["M9", 487.460, 68.310], ["M9", 546.860, 68.310], ["M9", 541.460, 68.310], ["M9", 536.060, 68.310], ["M9", 595.460, 68.310], ["M9", 590.060, 68.310], ["M9", 584.660, 68.310], ["M9", 649.460, 68.310], ["M9", 644.060, 68.310], ["M9", 638.660, 68.310], ["M9", 633.260, 68.310], ["M9", 50.060, 118.310], ["M9", 44.660, 118.310], ["M9", 39.260, 118.310], ["M9", 33.860, 118.310], ["M9", 98.660, 118.310], ["M9", 93.260, 118.310], ["M9", 87.860, 118.310], ["M9", 147.260, 118.310], ["M9", 141.860, 118.310], ["M9", 136.460, 118.310], ["M9", 195.860, 118.310], ["M9", 190.460, 118.310], ["M9", 185.060, 118.310], ["M9", 249.860, 118.310], ["M9", 244.460, 118.310], ["M9", 239.060, 118.310], ["M9", 233.660, 118.310], ["M9", 298.460, 118.310], ["M9", 293.060, 118.310], ["M9", 287.660, 118.310], ["M9", 347.060, 118.310], ["M9", 341.660, 118.310], ["M9", 336.260, 118.310], ["M9", 395.660, 118.310], ["M9", 390.260, 118.310], ["M9", 384.860, 118.310], ["M9", 449.660, 118.310], ["M9", 444.260, 118.310], ["M9", 438.860, 118.310], ["M9", 433.460, 118.310], ["M9", 498.260, 118.310], ["M9", 492.860, 118.310], ["M9", 487.460, 118.310], ["M9", 546.860, 118.310], ["M9", 541.460, 118.310], ["M9", 536.060, 118.310], ["M9", 595.460, 118.310], ["M9", 590.060, 118.310], ["M9", 584.660, 118.310], ["M9", 649.460, 118.310], ["M9", 644.060, 118.310], ["M9", 638.660, 118.310], ["M9", 633.260, 118.310]]
-power.sources.VSS = [["M9", 20.360, 43.310], ["M9", 14.960, 43.310], ["M9", 9.560, 43.310], ["M9", 74.360, 43.310], ["M9", 68.960, 43.310], ["M9", 63.560, 43.310], ["M9", 58.160, 43.310], ["M9", 122.960, 43.310], ["M9", 117.560, 43.310], ["M9", 112.160, 43.310], ["M9", 171.560, 43.310], ["M9", 166.160, 43.310], ["M9", 160.760, 43.310], ["M9", 220.160, 43.310], ["M9", 214.760, 43.310], ["M9", 209.360, 43.310], ["M9", 274.160, 43.310], ["M9", 268.760, 43.310], ["M9", 263.360, 43.310], ["M9", 257.960, 43.310], ["M9", 322.760, 43.310], ["M9", 317.360, 43.310], ["M9", 311.960, 43.310], ["M9", 371.360, 43.310], ["M9", 365.960, 43.310], ["M9", 360.560, 43.310], ["M9", 419.960, 43.310], ["M9", 414.560, 43.310], ["M9", 409.160, 43.310], ["M9", 473.960, 43.310], ["M9", 468.560, 43.310], ["M9", 463.160, 43.310], ["M9", 457.760, 43.310], ["M9", 522.560, 43.310], ["M9", 517.160, 43.310], ["M9", 511.760, 43.310], ["M9", 571.160, 43.310], ["M9", 565.760, 43.310], ["M9", 560.360, 43.310], ["M9", 625.160, 43.310], ["M9", 619.760, 43.310], ["M9", 614.360, 43.310], ["M9", 608.960, 43.310], ["M9", 673.760, 43.310], ["M9", 668.360, 43.310], ["M9", 662.960, 43.310], ["M9", 20.360, 93.310], ["M9", 14.960, 93.310], ["M9", 9.560, 93.310], ["M9", 74.360, 93.310], ["M9", 68.960, 93.310], ["M9", 63.560, 93.310], ["M9", 58.160, 93.310], ["M9", 122.960, 93.310], ["M9", 117.560, 93.310], ["M9", 112.160, 93.310], ["M9", 171.560, 93.310], ["M9", 166.160, 93.310], ["M9", 160.760, 93.310], ["M9", 220.160, 93.310], ["M9", 214.760, 93.310], ["M9", 209.360, 93.310], ["M9", 274.160, 93.310], ["M9", 268.760, 93.310], ["M9", 263.360, 93.310], ["M9", 257.960, 93.310], ["M9", 322.760, 93.310], ["M9", 317.360, 93.310], ["M9", 311.960, 93.310], ["M9", 371.360, 93.310], ["M9", 365.960, 93.310], ["M9", 360.560, 93.310], ["M9", 419.960, 93.310], ["M9", 414.560, 93.310], ["M9", 409.160, 93.310], ["M9", 473.960, 93.310], ["M9", 468.560, 93.310], ["M9", 463.160, 93.310], ["M9", 457.760, 93.310], ["M9", 522.560, 93.310], ["M9", 517.160, 93.310], ["M9", 511.760, 93.310], ["M9", 571.160, 93.310], ["M9", 565.760, 93.310], ["M9", 560.360, 93.310], ["M9", 625.160, 93.310], ["M9", 619.760, 93.310], ["M9", 614.360, 93.310], ["M9", 608.960, 93.310], ["M9", 673.760, 93.310], ["M9", 668.360, 93.310], ["M9", 662.960, 93.310]]
+power.sources.VDD = [["M9", 28.460, 14.800], ["M9", 23.060, 14.800], ["M9", 17.660, 14.800], ["M9", 82.460, 14.800], ["M9", 77.060, 14.800], ["M9", 71.660, 14.800], ["M9", 66.260, 14.800], ["M9", 131.060, 14.800], ["M9", 125.660, 14.800], ["M9", 120.260, 14.800], ["M9", 179.660, 14.800], ["M9", 174.260, 14.800], ["M9", 168.860, 14.800], ["M9", 228.260, 14.800], ["M9", 222.860, 14.800], ["M9", 217.460, 14.800], ["M9", 282.260, 14.800], ["M9", 276.860, 14.800], ["M9", 271.460, 14.800], ["M9", 266.060, 14.800], ["M9", 330.860, 14.800], ["M9", 325.460, 14.800], ["M9", 320.060, 14.800], ["M9", 379.460, 14.800], ["M9", 374.060, 14.800], ["M9", 368.660, 14.800], ["M9", 428.060, 14.800], ["M9", 422.660, 14.800], ["M9", 417.260, 14.800], ["M9", 482.060, 14.800], ["M9", 476.660, 14.800], ["M9", 471.260, 14.800], ["M9", 465.860, 14.800], ["M9", 530.660, 14.800], ["M9", 525.260, 14.800], ["M9", 519.860, 14.800], ["M9", 579.260, 14.800], ["M9", 573.860, 14.800], ["M9", 568.460, 14.800], ["M9", 627.860, 14.800], ["M9", 622.460, 14.800], ["M9", 617.060, 14.800], ["M9", 28.460, 64.800], ["M9", 23.060, 64.800], ["M9", 17.660, 64.800], ["M9", 82.460, 64.800], ["M9", 77.060, 64.800], ["M9", 71.660, 64.800], ["M9", 66.260, 64.800], ["M9", 131.060, 64.800], ["M9", 125.660, 64.800], ["M9", 120.260, 64.800], ["M9", 179.660, 64.800], ["M9", 174.260, 64.800], ["M9", 168.860, 64.800], ["M9", 228.260, 64.800], ["M9", 222.860, 64.800], ["M9", 217.460, 64.800], ["M9", 282.260, 64.800], ["M9", 276.860, 64.800], ["M9", 271.460, 64.800], ["M9", 266.060, 64.800], ["M9", 330.860, 64.800], ["M9", 325.460, 64.800], ["M9", 320.060, 64.800], ["M9", 379.460, 64.800], ["M9", 374.060, 64.800], ["M9", 368.660, 64.800], ["M9", 428.060, 64.800], ["M9", 422.660, 64.800], ["M9", 417.260, 64.800], ["M9", 482.060, 64.800], ["M9", 476.660, 64.800], ["M9", 471.260, 64.800], ["M9", 465.860, 64.800], ["M9", 530.660, 64.800], ["M9", 525.260, 64.800], ["M9", 519.860, 64.800], ["M9", 579.260, 64.800], ["M9", 573.860, 64.800], ["M9", 568.460, 64.800], ["M9", 627.860, 64.800], ["M9", 622.460, 64.800], ["M9", 617.060, 64.800], ["M9", 28.460, 114.800], ["M9", 23.060, 114.800], ["M9", 17.660, 114.800], ["M9", 82.460, 114.800], ["M9", 77.060, 114.800], ["M9", 71.660, 114.800], ["M9", 66.260, 114.800], ["M9", 131.060, 114.800], ["M9", 125.660, 114.800], ["M9", 120.260, 114.800], ["M9", 179.660, 114.800], ["M9", 174.260, 114.800], ["M9", 168.860, 114.800], ["M9", 228.260, 114.800], ["M9", 222.860, 114.800], ["M9", 217.460, 114.800], ["M9", 282.260, 114.800], ["M9", 276.860, 114.800], ["M9", 271.460, 114.800], ["M9", 266.060, 114.800], ["M9", 330.860, 114.800], ["M9", 325.460, 114.800], ["M9", 320.060, 114.800], ["M9", 379.460, 114.800], ["M9", 374.060, 114.800], ["M9", 368.660, 114.800], ["M9", 428.060, 114.800], ["M9", 422.660, 114.800], ["M9", 417.260, 114.800], ["M9", 482.060, 114.800], ["M9", 476.660, 114.800], ["M9", 471.260, 114.800], ["M9", 465.860, 114.800], ["M9", 530.660, 114.800], ["M9", 525.260, 114.800], ["M9", 519.860, 114.800], ["M9", 579.260, 114.800], ["M9", 573.860, 114.800], ["M9", 568.460, 114.800], ["M9", 627.860, 114.800], ["M9", 622.460, 114.800], ["M9", 617.060, 114.800]]
+power.sources.VSS = [["M9", 52.760, 39.800], ["M9", 47.360, 39.800], ["M9", 41.960, 39.800], ["M9", 106.760, 39.800], ["M9", 101.360, 39.800], ["M9", 95.960, 39.800], ["M9", 90.560, 39.800], ["M9", 155.360, 39.800], ["M9", 149.960, 39.800], ["M9", 144.560, 39.800], ["M9", 203.960, 39.800], ["M9", 198.560, 39.800], ["M9", 193.160, 39.800], ["M9", 252.560, 39.800], ["M9", 247.160, 39.800], ["M9", 241.760, 39.800], ["M9", 306.560, 39.800], ["M9", 301.160, 39.800], ["M9", 295.760, 39.800], ["M9", 290.360, 39.800], ["M9", 355.160, 39.800], ["M9", 349.760, 39.800], ["M9", 344.360, 39.800], ["M9", 403.760, 39.800], ["M9", 398.360, 39.800], ["M9", 392.960, 39.800], ["M9", 457.760, 39.800], ["M9", 452.360, 39.800], ["M9", 446.960, 39.800], ["M9", 441.560, 39.800], ["M9", 506.360, 39.800], ["M9", 500.960, 39.800], ["M9", 495.560, 39.800], ["M9", 554.960, 39.800], ["M9", 549.560, 39.800], ["M9", 544.160, 39.800], ["M9", 603.560, 39.800], ["M9", 598.160, 39.800], ["M9", 592.760, 39.800], ["M9", 52.760, 89.800], ["M9", 47.360, 89.800], ["M9", 41.960, 89.800], ["M9", 106.760, 89.800], ["M9", 101.360, 89.800], ["M9", 95.960, 89.800], ["M9", 90.560, 89.800], ["M9", 155.360, 89.800], ["M9", 149.960, 89.800], ["M9", 144.560, 89.800], ["M9", 203.960, 89.800], ["M9", 198.560, 89.800], ["M9", 193.160, 89.800], ["M9", 252.560, 89.800], ["M9", 247.160, 89.800], ["M9", 241.760, 89.800], ["M9", 306.560, 89.800], ["M9", 301.160, 89.800], ["M9", 295.760, 89.800], ["M9", 290.360, 89.800], ["M9", 355.160, 89.800], ["M9", 349.760, 89.800], ["M9", 344.360, 89.800], ["M9", 403.760, 89.800], ["M9", 398.360, 89.800], ["M9", 392.960, 89.800], ["M9", 457.760, 89.800], ["M9", 452.360, 89.800], ["M9", 446.960, 89.800], ["M9", 441.560, 89.800], ["M9", 506.360, 89.800], ["M9", 500.960, 89.800], ["M9", 495.560, 89.800], ["M9", 554.960, 89.800], ["M9", 549.560, 89.800], ["M9", 544.160, 89.800], ["M9", 603.560, 89.800], ["M9", 598.160, 89.800], ["M9", 592.760, 89.800]]
