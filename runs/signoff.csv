@@ -4,19 +4,19 @@ boldo_sce,bench_dense_tile_cycles,13824
 boldo_sce,bench_pass_period_cycles,14095
 boldo_sce,bench_period_end_ns,27538
 boldo_sce,bench_period_start_ns,14246
-boldo_sce,cell_area_um2,9362.63
-boldo_sce,core_area_um2,89802.6
-boldo_sce,die_area_um2,93325.1
+boldo_sce,cell_area_um2,8723.56
+boldo_sce,core_area_um2,80640.2
+boldo_sce,die_area_um2,83980.8
 boldo_sce,excepted_endpoints,162
 boldo_sce,exceptions,9
-boldo_sce,hold_slack_ns,-0.008277
+boldo_sce,hold_slack_ns,-0.02368
 boldo_sce,max_delays_ns,0.943
 boldo_sce,period_ns,0.943
-boldo_sce,power_mw,187.562
-boldo_sce,setup_slack_ns,-0.011234
-boldo_sce,synth_cells,56698
-boldo_sce,timed_endpoints,61105
-boldo_sce,wire_length_um,822997
+boldo_sce,power_mw,187.806
+boldo_sce,setup_slack_ns,-0.046209
+boldo_sce,synth_cells,56196
+boldo_sce,timed_endpoints,61264
+boldo_sce,wire_length_um,843307
 boldo_tile,bench_changeover_cycles,271
 boldo_tile,bench_dense_tile_cycles,13824
 boldo_tile,bench_pass_period_cycles,14095
