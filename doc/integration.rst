@@ -442,16 +442,17 @@ The beat formats and the pass order are in the specification. In short:
 Open items
 ==========
 
-* The top is not signed off. Its open sign-off checks (electrical, slack and
-  clocks) and our own checks that fail or have not run on the current flow
-  (flat timing, the four-state check of the final netlist, the scan shift
-  check of the top's final netlist) stand in the sign-off pending list with
-  their figures.
-* The top's final database, its LEF and Liberty views and its hand-off have
-  not been made, and the read-back has run only on the tile's views. Every
-  figure marked above is to be measured on the final run.
-* The outline and the pin positions are those of the current floorplan.
-  The final database must confirm them, and the read-back reports both.
+* The top is not signed off (run signoff-13, commit 2cba61e). Its static
+  IR drop on ``VSS`` is 2.72% against its 2.2% share, so the chip's grid
+  may not count on the block's figure until the block's mesh or bump feed is
+  changed. Its slack, clock and electrical checks stay open (setup -46.2 ps
+  at SS, hold -23.7 ps at FF in shift, port skew 91.7 ps, 55 pins over the
+  slew limit), and the flat timing check finds the same misses. All stand in
+  the sign-off pending list with their figures.
+* The views in the hand-off are those of run close-3, read back by
+  ``make handoff-readback``: the outline, the 891 pins and their edges agree
+  with the floorplan above. They are the best routed views, not signed-off
+  ones.
 * The memories' Liberty views are typical-only, and their cells are empty in
   the GDS. Chip-level DRC and LVS must take them as the kit's black boxes.
 * The Liberty views carry no supply pin attributes, and list ``VDD`` and

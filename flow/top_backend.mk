@@ -70,6 +70,7 @@ $(eval $(call stamp_rule,top_finish,$(BOLDO_ROOT)/flow/boldo_sce/finish.tcl))
 $(TOP_FINAL) &: $(TOP_BUILD)/7_2_close.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
 	$(call run_stage,boldo_sce,flow/boldo_sce/finish.tcl,8_finish,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TILE_GDS=$(BUILD)/boldo_tile/final.gds BOLDO_TILE_LEF=$(TILE_VIEWS)/boldo_tile.lef)
 	-$(call fanout,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/reports/fanout.final.txt)
+	cp $(TOP_BUILD)/reports/final.png $(BOLDO_ROOT)/runs/boldo_sce-final.png
 
 # Hand-off views, one corner a session, each with the tile's view of that
 # corner. The memories have a typical view only, which every corner takes.

@@ -10,50 +10,48 @@ offsets, and returns 64 requantized output points. It is built as two levels:
 result collection. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![boldo_sce routed in its 52% outline, 648.0 x 129.6 um (route-9)](runs/boldo_sce-route.png)
+![boldo_sce routed and closed in its 52% outline, 648.0 x 129.6 um (close-3)](runs/boldo_sce-final.png)
 
 **Status: not signed off.** `boldo_tile` signs off (SIGNOFF PASS, 28
-checks with the current `signoff` 1.6d, on the tile of run signoff-10,
-commit 937c9f8). The top's last whole sign-off run
-(runs/boldo_sce-signoff-3.rst) was on its earlier 40% outline, which the
-picture of an earlier commit showed, and missed hold by 7.9 to 9.0 ps, clock slew on the
-spine's gated leaves, the port skew of four scan head registers and the slew
-of 8 data pins. The flow now builds the top in the specification's 52%
-outline, 648.0 x 129.6 um. There, with the scan chains stitched along the
-clock tree (runs/boldo_sce-chains-1.rst), the spine bands kept for the spine
-and placement estimates fitted to extraction (runs/boldo_sce-wire-rc-1.rst),
-global routing comes out without overflow at the tile's layer adjustment.
-With the router weighing resistance and keeping the critical nets off
-detours, that converged route reads -87.0 ps setup and -12.9 ps hold at SS,
-against -400.4 and -167.1 ps without (runs/boldo_sce-groute-6.rst). Its
-repair at that stage stops in the global router (GRT-0183), so the stage
-hands the route to detailed routing unrepaired. Opening M6 over the tiles to
-the top did not help (runs/boldo_sce-place-9.rst). The 52% top was then detail-routed with no violations (route-9: -81.2 ps setup, +0.6 ps hold at SS, -3.8 ps hold at FF, extracted, before any ECO); its ECO, closing stage and sign-off have not run yet. The ECO and closing stages now route again only the nets that they
-change (runs/boldo_sce-close-2.rst). All open items are listed in
-[signoff/pending](signoff/pending). The RTL was frozen at commit 9348382 and
-has changed once since, for the scan head registers (see the specification's
-RTL freeze section).
+checks, `signoff` 1.6d, signoff-12, rebuilt from an empty build folder at
+commit 3812096). `boldo_sce` does not. Its last `make signoff` (signoff-13,
+commit 2cba61e, runs/boldo_sce-signoff-4.rst) ran on the top in the
+specification's 52% outline, 648.0 x 129.6 um, which now meets the outline
+goal, after its timing ECO (eco-5) and closing stage (close-3). It gave
+SIGNOFF FAIL with 25 checks passing. Static IR drop on VSS (2.72% against
+2.2%) fails, and slack (setup -46.2 ps at SS, hold -23.7 ps at FF in shift),
+clocks (port skew 91.7 ps, clock slew 471 ps at one scan head register) and
+electrical (55 pins over the slew limit) are open. Our own scripts pass on
+the final netlists except flat timing, which finds the same misses. The
+causes are in the records: the global route stage hands its route on
+unrepaired since repair_design's incremental route stops there (GRT-0183),
+and the closing stage's own clock edits at the scan head registers cost
+setup and slew. A whole rebuild repeated placement, global and detailed
+routing by checksum (runs/build-repeat-2.rst). All open items are listed in
+[signoff/pending](signoff/pending). The RTL was frozen at commit 9348382
+and has changed once since, for the scan head registers (see the
+specification's RTL freeze section).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile: +6.1 ps setup, +6.4 ps hold; top: +7.2 ps setup, -7.9 ps hold at SS and -9.0 ps at FF | boldo_tile sign-off, bbfd4a6; boldo_sce sign-off, 6f952fb |
+| core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile: +6.1 ps setup, +6.4 ps hold; top: -46.2 ps setup at SS (func), -7.9 ps hold at FF (func), -23.7 ps hold at FF (shift) | signoff-12, 3812096; signoff-13, 2cba61e |
 | dense output tile | at most 13,824 issue cycles | 13,824 | bench `test=workload` on RTL, 486d289 |
 | pass changeover | stated in the specification | 271 cycles (pass period 14,095) | bench `test=workload`, 486d289 |
-| feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py, top's final netlist with the tile's final netlist, 1238380 |
-| tile cells (planned 24,000) | sign-off size | 23,250 synthesized, 26,192 final | runs/synthesis-1.rst, tile sign-off |
-| top cells (planned 17,000) | sign-off size: 1.5 x 34,000 logic cells | 56,485, 49,584 without buffers and ties | runs/synthesis-1.rst, c8b45ea |
-| utilization | tile 58%, top 52% at the start | tile 58.0%; top 52.3% after placement in its 52% outline; the routed top of eco-4 40.6% | flow reports: place-10, c21fd73; place-7, 937c9f8 |
-| outline | 5:1, one tile outline; die at most 84,000 um2 (top), 6,120 um2 (tile) | top 648.0 x 129.6 um (83,981 um2) in the flow, not yet routed; the routed top of eco-4 683.1 x 136.62 um (93,325 um2); tile 115.56 x 52.92 um | floorplan reports, 951d873; 507913e |
-| layers | tile M6, top M7, power M8 and M9 | nothing above M6 in the tile, above M7 in the top (sign-off routing) | both sign-off runs |
-| static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top 1.74% on VDD, 2.11% on VSS at 188.0 mW | boldo_tile sign-off, bbfd4a6; boldo_sce sign-off, 6f952fb |
-| SLVT share | at most 35% per level | tile 24.9%, top 9.7% (final netlists) | scripts/vt_share.py, 1238380 |
-| bench, coverage, mutants, gate-level runs | sign-off function checks | PASS at both levels | boldo_tile sign-off, bbfd4a6; boldo_sce sign-off, 6f952fb |
-| broadcast, issue, skip fanout | at most 24 loads after routing | at most 24 on the routed top (2,290 flops) | scripts/fanout.tcl, 1238380 |
-| scan shift through every chain | own check | tile: both chains of 1,669 flops shift cleanly on the final netlist; top: all 17 chains shift cleanly on the tree stage's netlist with the chains along the tree, at 40% and at 52% | scripts/scan_shift.sh, chains-3, 5148bfc; cts-12, 6871be3; tile final netlist, 1238380 |
-| flat timing across both levels | own check | fails on the 40% top's ECO netlist, with port paths from the top's own reference: func setup -1.2 ps into a map buffer (estimate), hold -1.5 ps at SS and -9.6 ps at FF inside the top, -1.1 ps at FF into one tile pin, shift hold -1.0 ps at FF on rst_n | scripts/flat_timing.sh on eco-4, 6556992 |
-| no output unknown after reset, as the specification's reset table gives | own check | passes on the RTL and on the 40% top's ECO netlist; not run on a final netlist | scripts/four_state.sh, 6556992 |
+| feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py on the final netlists of signoff-13, 2cba61e |
+| tile cells (planned 24,000) | sign-off size | 23,250 synthesized, 26,192 final | runs/synthesis-1.rst, signoff-12 |
+| top cells (planned 17,000) | sign-off size: 1.5 x 34,000 logic cells | 56,196 synthesized, 49,239 logic cells | signoff-13, 2cba61e |
+| utilization | tile 58%, top 52% at the start | tile 58.0%; top 52.3% after placement in its 52% outline | flow reports: place-10, 3812096; place-7, 937c9f8 |
+| outline | 5:1, one tile outline; die at most 84,000 um2 (top), 6,120 um2 (tile) | top 648.0 x 129.6 um (83,981 um2); tile 115.56 x 52.92 um (6,115 um2) | signoff-13, 2cba61e; signoff-12 |
+| layers | tile M6, top M7, power M8 and M9 | nothing above M6 in the tile, above M7 in the top (sign-off routing) | signoff-12; signoff-13, 2cba61e |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top 2.72% on VSS (fails), VDD within, at 187.8 mW | signoff-12; signoff-13, 2cba61e |
+| SLVT share | at most 35% per level | tile 24.9%, top 9.9% (final netlists) | scripts/vt_share.py, signoff-13, 2cba61e |
+| bench, coverage, mutants, gate-level runs | sign-off function checks | PASS at both levels | signoff-12; signoff-13, 2cba61e |
+| broadcast, issue, skip fanout | at most 24 loads after routing | at most 24 on the final top (2,290 flops) | scripts/fanout.tcl, signoff-13, 2cba61e |
+| scan shift through every chain | own check | both chains of the tile and all 17 of the top shift cleanly on the final netlists | scripts/scan_shift.sh, signoff-13, 2cba61e |
+| flat timing across both levels | own check | fails with the top's own misses (setup -46.3 ps at SS, hold -7.9 ps func and -23.7 ps shift at FF); paths into and out of the tiles pass | scripts/flat_timing.sh, signoff-13, 2cba61e |
+| no output unknown after reset, as the specification's reset table gives | own check | passes on the RTL and on the final netlists | scripts/four_state.sh, signoff-13, 2cba61e |
 
 Figures that rest on the fakeram Liberty views, which are typical-only, are
 estimates.
