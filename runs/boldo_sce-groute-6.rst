@@ -88,3 +88,12 @@ again on the same net with the critical-net share set to 0 for the repair
 (groute-12). The cause is not known. The stage now hands the route to
 detailed routing without repair (groute-13), and the ECO on the routed
 database repairs on extracted wires.
+
+The same message is reported to OpenROAD in its issues 10156 and 10273
+("Underflow error after antenna repair"), both in incremental global routing
+after an edit, and pull request 10711 changes the router to recover the edge
+instead of stopping. Whether the installed 26Q2 build holds that change is
+not known; its version string names no commit. The ECO's session on the
+routed database later ran repair_design with incremental global routing on
+this route without the error (runs/boldo_sce-eco-5.rst), so a repair in a
+session of its own after the global route is the next thing to try.
