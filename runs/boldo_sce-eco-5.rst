@@ -62,3 +62,20 @@ buffer up a size for a slew of 196.5 ps. The closing stage now takes such
 trunk hold cells out where setup misses through them, and its hold repair
 then puts delay cells at the load pins that still need them
 (runs/boldo_sce-close-3.rst).
+
+Repair after global routing, in a session of its own
+----------------------------------------------------
+
+To see whether the global route stage's GRT-0183 has the same cause, we
+ran repair_design by hand in a fresh OpenROAD session on the stage's
+database (7_0_groute.odb of this build, 8 threads, a scratch folder, not a
+flow stage). Before the repair the global-route estimates showed 590 slew
+and 25 capacitance misses. repair_design's legalizer stopped on 33 cells
+(DPL-0036), and the global router then stopped with GRT-0183 on
+``u_issue/_03627_``. The two errors came together, so the router's stop at
+that stage most likely follows from the repeaters that could not be placed.
+With those cells legalized again within 150 um, 3 slew misses were left,
+but the incremental route that followed ended with congestion (GRT-0116).
+Not tried: keeping repeaters off the tiles in the first place, for example
+with a row channel between the north tiles and the core edge, which would
+change the floorplan.
