@@ -168,7 +168,7 @@ signoff-tile: $(BUILD)/boldo_tile/1_synth.odb $(TILE_FINAL) $(TILE_ROUTED_VIEWS)
 	$(call run_check,$@,signoff run signoff/boldo_tile.toml -j $(THREADS) --out build/signoff/boldo_tile,^SIGNOFF PASS)
 
 # The top's run needs the tile's own run, which make signoff makes first
-signoff-top: $(BUILD)/boldo_sce/1_synth.odb $(TOP_FINAL) $(TILE_ROUTED_VIEWS) $(BUILD)/boldo_tile/final.gds
+signoff-top: $(BUILD)/boldo_sce/1_synth.odb $(TOP_FINAL) $(BUILD)/boldo_sce/power_sources.toml $(TILE_ROUTED_VIEWS) $(BUILD)/boldo_tile/final.gds
 	$(call run_check,$@,signoff run signoff/boldo_sce.toml -j $(THREADS) --out build/signoff/boldo_sce,^SIGNOFF PASS)
 
 check-four-state-final: $(TOP_FINAL) $(TILE_FINAL)

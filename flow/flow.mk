@@ -70,7 +70,7 @@ $(STAMPS)/$(1): FORCE
 endef
 
 .PHONY: tile-synth tile-synth-columns2 tile-floorplan tile-scan tile-pdn tile-place tile-abstract
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place check-floorplan
+.PHONY: top-synth top-floorplan top-scan top-pdn top-bumps top-place check-floorplan
 
 # Tile synthesis
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(BOLDO_ROOT)/flow/boldo_tile/config.mk WORK_HOME=$(BUILD)/boldo_tile/orfs
@@ -187,6 +187,12 @@ $(BUILD)/boldo_sce/3_scan.odb: $(BUILD)/boldo_sce/2_floorplan.odb $(STAMPS)/top_
 $(eval $(call stamp_rule,top_pdn,$(BOLDO_ROOT)/flow/boldo_sce/pdn.tcl))
 $(BUILD)/boldo_sce/4_pdn.odb: $(BUILD)/boldo_sce/3_scan.odb $(STAMPS)/top_pdn
 	$(call run_stage,boldo_sce,flow/boldo_sce/pdn.tcl,4_pdn,$(TOP_LIBS))
+
+# Bump feed points for sign-off's static drop analysis
+top-bumps: $(BUILD)/boldo_sce/power_sources.toml
+$(eval $(call stamp_rule,top_bumps,$(BOLDO_ROOT)/flow/boldo_sce/bumps.tcl))
+$(BUILD)/boldo_sce/power_sources.toml: $(BUILD)/boldo_sce/4_pdn.odb $(STAMPS)/top_bumps
+	$(call run_stage,boldo_sce,flow/boldo_sce/bumps.tcl,4_bumps,$(TOP_LIBS))
 
 $(eval $(call stamp_rule,top_place,$(BOLDO_ROOT)/flow/boldo_sce/place.tcl $(BOLDO_ROOT)/flow/boldo_sce/chains.tcl $(BOLDO_ROOT)/flow/common.tcl))
 $(BUILD)/boldo_sce/5_place.odb: $(BUILD)/boldo_sce/4_pdn.odb $(STAMPS)/top_place

@@ -256,6 +256,21 @@ proc clock_arrivals {pin} {
   return $found
 }
 
+# Manhattan distance in um from a pin to the nearest pin of a net, other
+# than the leaf buffer's own input, which the move takes the pin away from
+set move_reach 30.0
+proc parent_distance {iterm net leaf_input} {
+  lassign [$iterm getAvgXY] ok x y
+  set nearest Inf
+  foreach other [$net getITerms] {
+    if {$other eq $leaf_input} continue
+    lassign [$other getAvgXY] ok other_x other_y
+    if {!$ok} continue
+    set nearest [expr {min($nearest, abs($other_x - $x) + abs($other_y - $y))}]
+  }
+  return [expr {$nearest / double($::units)}]
+}
+
 # The edits of one round; each returns a list of lines for the report
 proc move_late_port_registers {} {
   global block port_target
@@ -291,6 +306,17 @@ proc move_late_port_registers {} {
       continue
     }
     set parent [[[$buffer getInst] findITerm A] getNet]
+    # The moved pin gets a new wire to the parent net. In close-3 the east
+    # scan head registers (x 571 to 638 um) moved to a parent net whose
+    # other pins all stood at x 453 um or less, and
+    # scan_head_q[9] got 471 ps of clock slew and a pulse-width miss
+    # (runs/boldo_sce-signoff-4.rst). A register farther than a leaf
+    # cluster's reach from every other pin of the parent net stays put.
+    set reach [parent_distance $iterm $parent [[$buffer getInst] findITerm A]]
+    if {$reach > $::move_reach} {
+      lappend lines [format "  %s %.1f ps late, not moved: %s is %.1f um away" [get_full_name $pin] $late [$parent getName] $reach]
+      continue
+    }
     $iterm disconnect
     $iterm connect $parent
     lappend lines [format "  %s %.1f ps late, moved from %s to %s" [get_full_name $pin] $late [$leaf getName] [$parent getName]]

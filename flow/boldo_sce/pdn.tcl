@@ -47,45 +47,6 @@ pdngen
 
 check_supplies pdn 0
 
-# Bump feed points
-# Each rail's bumps sit on a 50 um grid centred on the die, VSS offset from
-# VDD by 25 um in both directions. A bump feeds the rail's M9 straps under
-# its 16 um pad, at the pad's centre line.
-set die [$block getDieArea]
-set die_width [expr {double([$die dx]) / $units}]
-set die_height [expr {double([$die dy]) / $units}]
-set pad 16.0
-set sources [open $build/power_sources.toml w]
-puts $sources "# Bump feed points of boldo_sce (um), written by flow/boldo_sce/pdn.tcl"
-foreach net {VDD VSS} shift {0.0 25.0} {
-  set straps {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend straps [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}] \
-        [expr {[$box yMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
-    }
-  }
-  set points {}
-  set first_x [expr {fmod($die_width / 2 + $shift, 50.0)}]
-  set first_y [expr {fmod($die_height / 2 + $shift, 50.0)}]
-  for {set y $first_y} {$y < $die_height} {set y [expr {$y + 50.0}]} {
-    if {$y < $pad / 2 || $y > $die_height - $pad / 2} continue
-    for {set x $first_x} {$x < $die_width} {set x [expr {$x + 50.0}]} {
-      if {$x < $pad / 2 || $x > $die_width - $pad / 2} continue
-      foreach strap $straps {
-        lassign $strap x_low x_high y_low y_high
-        if {$x_high < $x - $pad / 2 || $x_low > $x + $pad / 2 || $y < $y_low || $y > $y_high} continue
-        lappend points [format {["M9", %.3f, %.3f]} [expr {($x_low + $x_high) / 2}] $y]
-      }
-    }
-  }
-  if {![llength $points]} {
-    error "pdn: no M9 strap of $net lies under a bump"
-  }
-  puts $sources "power.sources.$net = \[[join $points {, }]\]"
-  puts "$net: [llength $points] feed points"
-}
-close $sources
-
+# The bump feed points for sign-off are written from this database by
+# flow/boldo_sce/bumps.tcl.
 finish_stage pdn 4_pdn.odb
