@@ -326,7 +326,10 @@ with the ``VDD`` and ``VSS`` straps 1.1 um apart and a pair every 5.4 um. M8 car
 the top's own cells as in the tile.
 
 Sign-off fed the mesh from the chip's bumps, modelled as sources on the M9
-straps under each bump's 16 um pad. Each rail's bumps stand on a 50 um grid
+straps under each bump's 16 um pad, five on each strap along the pad's
+length, 3.6 um apart. The chip's pads must join the M9 straps along their
+length as this model does; fed at one point on each strap, the drop on
+``VSS`` read 2.72% instead of 1.88% (runs/boldo_sce-ir-1.rst). Each rail's bumps stand on a 50 um grid
 centred on the block, ``VSS`` 25 um from ``VDD`` in both directions. With
 the 648.0 x 129.6 um outline, the ``VDD`` bumps are at x = 24 + 50i (i = 0 to 12)
 and y = 14.8, 64.8 and 114.8, and the ``VSS`` bumps at x = 49 + 50i
@@ -352,17 +355,18 @@ The chip's share of each rail is what the block's own figures leave of the
      - left for the chip
      - final run
    * - ``VDD``
-     - 1.74%
+     - 1.35%
      - 0.29%
-     - 0.97%
+     - 1.36%
      - to be measured on the final run
    * - ``VSS``
-     - 2.11%
+     - 1.88%
      - 0.33%
-     - 0.56%
+     - 0.79%
      - to be measured on the final run
 
-The top's figures are from run boldo_sce-signoff-3 and the tile's from run
+The top's figures are from run ir-1 (sign-off's ir check alone on the final
+database of run signoff-13) and the tile's from run
 boldo_tile-signoff-1. The top's run counts each memory at the requirements'
 3 or 6 mW on top of its Liberty power, and each tile at its own measured
 power. The block drew 188.0 mW at the typical corner over the workload

@@ -964,7 +964,9 @@ supply pins on M6. The top routes signals up to M7. M8 and M9 carry a power mesh
 over the whole die, joined down to the tiles' M6 pins and the top's own straps.
 The top is fed at the chip's bumps, modelled as feed points on the M9 straps
 under each bump's 16 um pad, with each rail's bumps 50 um apart and the two
-rails offset by 25 um in both directions.
+rails offset by 25 um in both directions. A pad joins each strap beneath it
+along the pad's length, so each such strap gets five feed points 3.6 um
+apart under the pad (runs/boldo_sce-ir-1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -982,7 +984,9 @@ The mesh carries most of the top's drop, since the current of the center
 column travels up to 25 um along M8 and M9 to the nearest bump. With the M8
 and M9 straps at a 10.8 um pitch, the routed top dropped 5.27% on VSS and
 2.97% on VDD (run boldo_sce-signoff-2). VSS has two rows of bumps over the
-136.6 um die height and VDD three, so VSS is the worse rail.
+die height and VDD three, so VSS is the worse rail. In the 52% outline, fed
+at the pads' centre lines only, VSS read 2.72% (run signoff-13); fed along
+the pads' length, 1.88% on VSS and 1.35% on VDD (run ir-1).
 
 The static IR drop limit of 3% per rail is shared between the levels because
 their drops add. A tile has 0.8%, from its M6 pins to its cells, and the top
