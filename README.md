@@ -19,7 +19,9 @@ commit 2cba61e, runs/boldo_sce-signoff-4.rst) ran on the top in the
 specification's 52% outline, 648.0 x 129.6 um, which now meets the outline
 goal, after its timing ECO (eco-5) and closing stage (close-3). It gave
 SIGNOFF FAIL with 25 checks passing. Static IR drop on VSS (2.72% against
-2.2%) fails, and slack (setup -46.2 ps at SS, hold -23.7 ps at FF in shift),
+2.2%) failed there; with the bump pads modelled as joining the M9 straps
+along their length, sign-off's ir check alone on the same database reads
+1.88% (run ir-1, runs/boldo_sce-ir-1.rst). Slack (setup -46.2 ps at SS, hold -23.7 ps at FF in shift),
 clocks (port skew 91.7 ps, clock slew 471 ps at one scan head register) and
 electrical (55 pins over the slew limit) are open. Our own scripts pass on
 the final netlists except flat timing, which finds the same misses. The
@@ -45,7 +47,7 @@ specification's RTL freeze section).
 | utilization | tile 58%, top 52% at the start | tile 58.0%; top 52.3% after placement in its 52% outline | flow reports: place-10, 3812096; place-7, 937c9f8 |
 | outline | 5:1, one tile outline; die at most 84,000 um2 (top), 6,120 um2 (tile) | top 648.0 x 129.6 um (83,981 um2); tile 115.56 x 52.92 um (6,115 um2) | signoff-13, 2cba61e; signoff-12 |
 | layers | tile M6, top M7, power M8 and M9 | nothing above M6 in the tile, above M7 in the top (sign-off routing) | signoff-12; signoff-13, 2cba61e |
-| static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top 2.72% on VSS (fails), VDD within, at 187.8 mW | signoff-12; signoff-13, 2cba61e |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top VSS 1.88%, VDD 1.35% at 187.8 mW, fed along each bump pad (2.72% on VSS fed at the pads' centre lines, signoff-13) | signoff-12; ir-1 on signoff-13's database, cfac3f0 |
 | SLVT share | at most 35% per level | tile 24.9%, top 9.9% (final netlists) | scripts/vt_share.py, signoff-13, 2cba61e |
 | bench, coverage, mutants, gate-level runs | sign-off function checks | PASS at both levels | signoff-12; signoff-13, 2cba61e |
 | broadcast, issue, skip fanout | at most 24 loads after routing | at most 24 on the final top (2,290 flops) | scripts/fanout.tcl, signoff-13, 2cba61e |
