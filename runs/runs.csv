@@ -81,3 +81,4 @@ eco-5,2026-12-22,6b1793c,boldo_sce,ECO,-51.0,-2947.0,-21.6,0,0,8763.7,5c26430164
 close-3,2026-12-22,4734daf,boldo_sce,closing ECO,-38.9,,-7.9,0,0,8844.7,a5bd7fd385bb759d,"52%, on eco-5: 51 hold cells off 35 input port trunks, two rounds, 1,175 and 3,197 nets routed again; hold +13.9 SS, +9.7 TT, -7.9 FF; 100 data pins over 305 ps at SS, 65 clock pins over 55 ps at TT (runs/boldo_sce-close-3.rst)"
 signoff-13,2026-12-22,2cba61e,boldo_sce,sign-off,-46.2,-93.6,-23.7,0,0,8723.6,592c948185350917,"52% top after close-3: SIGNOFF FAIL, 25 passed; ir failed (VSS 2.72%), slack, clocks and electrical open; goals and record failed on the stale die-area row and recorded figures, both now updated; tile SIGNOFF PASS in the same make signoff; own checks pass but flat timing (runs/boldo_sce-signoff-4.rst)"
 ir-1,2026-12-22,cfac3f0,boldo_sce,sign-off ir only,,,,,,,592c948185350917,"signoff run --only ir on signoff-13's final database (2cba61e) with the bump feed along each pad's length (flow/boldo_sce/bumps.tcl): VDD 1.35%, VSS 1.88% against 2.2% (runs/boldo_sce-ir-1.rst)"
+groute-14,2026-12-22,cfac3f0,boldo_sce,global route,-310.1,-38992.4,-164.3,579,,,,"trial on place-10's tree: M2 to M6 blocked in the die margin beside the tiles, where 44 spine nets had detoured; 50 extra iterations, overflow 579 (M6 437); stopped before its repair, blockage not kept (runs/boldo_sce-groute-7.rst)"

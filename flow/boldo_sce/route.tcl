@@ -63,49 +63,6 @@ if {$step eq "global"} {
     }
   }
 
-  # The die's margin beside the tiles
-  # The tiles stand flush with the core's edge, and the 2.16 um of die margin
-  # beyond them is free on every layer. With no blockage there, the router
-  # took spine nets up over the north tiles on M7 and along that margin on M2
-  # to M6, 116 um round a crowded band (35 nets over the north tiles and 9
-  # under the south ones in route-10), and repair_design then put its long-wire
-  # buffers on those routes, over the tiles, where no row can take them
-  # (DPL-0036, runs/boldo_sce-eco-5.rst). Signal layers M2 to M6 are blocked
-  # in the margin along each tile's outer edges and its channels (a tile
-  # that the placement snapped to its tracks may end up to 24 nm short of
-  # the core's edge); no top pin lies there, and M7 still crosses the tiles.
-  set units [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  set channel [expr {round(4.32 * $units)}]
-  set margins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "boldo_tile"} continue
-    set box [$inst getBBox]
-    set x_low [expr {max([$die xMin], [$box xMin] - $channel)}]
-    set x_high [expr {min([$die xMax], [$box xMax] + $channel)}]
-    if {[$core yMax] - [$box yMax] < $units} {
-      lappend margins [list $x_low [$box yMax] $x_high [$die yMax]]
-    }
-    if {[$box yMin] - [$core yMin] < $units} {
-      lappend margins [list $x_low [$die yMin] $x_high [$box yMin]]
-    }
-    if {[$box xMin] - [$core xMin] < $units} {
-      lappend margins [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
-    }
-    if {[$core xMax] - [$box xMax] < $units} {
-      lappend margins [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
-    }
-  }
-  if {[llength $margins] != 12} {
-    error "route: expected 12 margin strips beside the tiles, found [llength $margins]"
-  }
-  foreach strip $margins {
-    foreach layer {M2 M3 M4 M5 M6} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
-    }
-  }
-
   # Global routing
   # Congestion is allowed here so that an overflow is judged below, with the
   # database kept for the congestion map, instead of stopping the router.
@@ -124,39 +81,15 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   set global [slack_line "global route"]
 
-  # Repair on global-route parasitics
-  # The repair's incremental routes run without the critical-net share: with
-  # it, the incremental router stopped on a repaired net with GRT-0183 (heap
-  # underflow during 3D maze routing) in groute-5, where the same repair
-  # without it routed. The stops of groute-11 and groute-12 came with repair
-  # buffers standing over the tiles on margin routes (above), which the
-  # margin blockage now prevents.
-  grt::set_critical_nets_percentage 0
-  global_route -start_incremental
-  # No wire runs over 120 um without a buffer. The tile's Liberty view puts no
-  # slew limit on its inputs, so the scan head's 600 um wire into a west tile
-  # (2.5 ns slew at the clone stage) is no electrical violation for the repair.
-  # Should the repair's own legalizer still find a buffer beyond its reach
-  # (DPL-0036), the legalization is done again with the longer reach below.
-  if {[catch {repair_design -max_wire_length 120} message]} {
-    if {![string match *DPL-0036* $message]} {
-      error $message
-    }
-    puts "route: repair_design stopped in its legalization ($message), legalized again with the longer reach"
-  }
-  # The setup margin covers the change to extracted wires at 95% of the
-  # endpoints near failing (runs/boldo_sce-wire-rc-1.rst).
-  repair_timing -setup -setup_margin 25 -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin 10 -verbose
-  detailed_placement -max_displacement {2000 500}
-  check_placement -verbose
-  utl::teeStringBegin
-  global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
-  set repair_log [utl::teeStringEnd]
-  set repair_overflow [overflow $repair_log]
-  estimate_parasitics -global_routing
-  set repaired [slack_line "repaired"]
-
+  # No repair on global-route parasitics
+  # repair_design's incremental route stopped with GRT-0183 (heap underflow
+  # during 3D maze routing) on u_regs/net10020 on the resistance-aware route,
+  # the same net with and without the critical-net share (groute-11 and
+  # groute-12); its cause is not known. The stage therefore hands the global
+  # route to detailed routing as it is, and the ECO on the routed database
+  # repairs on extracted wires.
+  set repair_overflow 0
+  set repaired "repaired       no repair at this stage"
   set report [open $reports/groute.rpt w]
   puts $report "level                $level"
   puts $report $global
