@@ -13,6 +13,20 @@
 # those wires; a second round runs only where sign-off's own limits are
 # still missed. Sign-off's clock limits are at the typical corner, so that
 # corner is loaded beside the slow and fast ones.
+#
+# Two sessions, one a mode. The func step makes the rounds above on the
+# ECO's database. The shift step then reads the shift mode's constraints on
+# the func step's database and mends only hold, at the load pins, since the
+# func step's clock edits move the shift mode's hold too: after close-3,
+# sign-off found 10 shift-mode hold misses at FF, down to -23.7 ps, from
+# scan_en into spine scan enables and on the register port's crossings,
+# which the shift mode times as one domain (runs/boldo_sce-signoff-4.rst).
+# The delay cells that it adds sit on scan enables, scan inputs and those
+# crossings' data pins; the finishing stage reports func timing after it.
+set step [expr {[info exists ::env(BOLDO_CLOSE_STEP)] ? $::env(BOLDO_CLOSE_STEP) : "func"}]
+if {$step ni {func shift}} {
+  error "close: BOLDO_CLOSE_STEP is func or shift, not $step"
+}
 define_corners slow typical fast
 foreach liberty $::env(BOLDO_LIBS) {
   read_liberty -corner slow $liberty
@@ -27,7 +41,17 @@ set extraction_liberty [lindex $::env(BOLDO_LIBS) 0]
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-open_stage 7_1_eco.odb
+if {$step eq "shift"} {
+  set ::env(BOLDO_SDC) $::env(BOLDO_ROOT)/constraints/$level.shift.sdc
+  set input 7_2_close_func
+  set output 7_2_close
+  set suffix .shift
+} else {
+  set input 7_1_eco
+  set output 7_2_close_func
+  set suffix ""
+}
+open_stage $input.odb
 set_max_fanout 24 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
@@ -256,14 +280,13 @@ proc clock_arrivals {pin} {
   return $found
 }
 
-# Manhattan distance in um from a pin to the nearest pin of a net, other
-# than the leaf buffer's own input, which the move takes the pin away from
+# Manhattan distance in um from a point to the nearest pin of a net, other
+# than one pin left out
 set move_reach 30.0
-proc parent_distance {iterm net leaf_input} {
-  lassign [$iterm getAvgXY] ok x y
+proc net_distance {x y net left_out} {
   set nearest Inf
   foreach other [$net getITerms] {
-    if {$other eq $leaf_input} continue
+    if {$other eq $left_out} continue
     lassign [$other getAvgXY] ok other_x other_y
     if {!$ok} continue
     set nearest [expr {min($nearest, abs($other_x - $x) + abs($other_y - $y))}]
@@ -271,7 +294,31 @@ proc parent_distance {iterm net leaf_input} {
   return [expr {$nearest / double($::units)}]
 }
 
+# The next size of a cell of the same kind and flavour, or NULL
+proc next_size {master} {
+  if {[regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} [$master getName] -> stem size suffix flavour]} {
+    foreach step {1 2 3 4 6 8} {
+      set candidate [$::db findMaster $stem[expr {$size + $step}]$suffix$flavour]
+      if {$candidate ne "NULL" && [$candidate getWidth] > 0} {
+        return $candidate
+      }
+    }
+  }
+  return NULL
+}
+
 # The edits of one round; each returns a list of lines for the report
+#
+# Late port registers. In close-3 each register over the target moved up to
+# its leaf's parent net. The 40 loader registers so moved hung on a level-3
+# net, whose slew then reached 370 ps at every one of them, and the east
+# scan head registers (x 571 to 638 um) moved to a net whose other pins all
+# stood at x 453 um or less: scan_head_q[9] got 471 ps of clock slew and a
+# pulse-width miss (runs/boldo_sce-signoff-4.rst). Now the late registers of
+# one leaf get a copy of the leaf's buffer, at their centre, on the parent
+# net, where that centre lies within 30 um of another pin of the parent net;
+# otherwise, or where every sink of the leaf is late, the leaf's buffer
+# takes the next size.
 proc move_late_port_registers {} {
   global block port_target
   sta::worst_slack_cmd max
@@ -292,6 +339,7 @@ proc move_late_port_registers {} {
   }
   set lines [list [format "port registers: %d on clk, mean %s" [dict size $arrivals] \
     [join [lmap {corner mean} $means {format "%s %.1f ps" $corner $mean}] ", "]]]
+  set late_by_leaf {}
   dict for {pin times} $arrivals {
     set late -Inf
     dict for {corner time} $times {
@@ -299,28 +347,63 @@ proc move_late_port_registers {} {
     }
     if {$late <= $port_target} continue
     set iterm [db_pin $pin]
-    set leaf [$iterm getNet]
-    set buffer [driver_of $leaf]
-    if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
-      lappend lines [format "  %s %.1f ps late, not moved: its clock net has no buffer driver" [get_full_name $pin] $late]
-      continue
-    }
-    set parent [[[$buffer getInst] findITerm A] getNet]
-    # The moved pin gets a new wire to the parent net. In close-3 the east
-    # scan head registers (x 571 to 638 um) moved to a parent net whose
-    # other pins all stood at x 453 um or less, and
-    # scan_head_q[9] got 471 ps of clock slew and a pulse-width miss
-    # (runs/boldo_sce-signoff-4.rst). A register farther than a leaf
-    # cluster's reach from every other pin of the parent net stays put.
-    set reach [parent_distance $iterm $parent [[$buffer getInst] findITerm A]]
-    if {$reach > $::move_reach} {
-      lappend lines [format "  %s %.1f ps late, not moved: %s is %.1f um away" [get_full_name $pin] $late [$parent getName] $reach]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $parent
-    lappend lines [format "  %s %.1f ps late, moved from %s to %s" [get_full_name $pin] $late [$leaf getName] [$parent getName]]
+    dict lappend late_by_leaf [[$iterm getNet] getName] [list $iterm $late]
   }
+  dict for {name entries} $late_by_leaf {
+    set leaf [$block findNet $name]
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend lines [format "  leaf %s: %d late, worst %.1f ps, left: not driven by a buffer" $name [llength $entries] $worst]
+      continue
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      lassign [[lindex $entry 0] getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set center_x [expr {$sum_x / [llength $entries]}]
+    set center_y [expr {$sum_y / [llength $entries]}]
+    set reach [net_distance $center_x $center_y $parent [$buffer findITerm A]]
+    if {[llength $entries] < $sinks && $reach <= $::move_reach} {
+      set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_port"]
+      set copy_net [odb::dbNet_create $block "${name}_port"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $copy_net
+      foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $center_x $center_y
+      $copy setPlacementStatus PLACED
+      lappend lines [format "  leaf %s: %d of %d sinks late, worst %.1f ps, to %s at their centre, %.1f um from %s" \
+        $name [llength $entries] $sinks $worst [$copy getName] $reach [$parent getName]]
+      continue
+    }
+    set bigger [next_size [$buffer getMaster]]
+    if {$bigger eq "NULL"} {
+      lappend lines [format "  leaf %s: %d of %d sinks late, worst %.1f ps, left: %s has no larger size" \
+        $name [llength $entries] $sinks $worst [[$buffer getMaster] getName]]
+      continue
+    }
+    set old [[$buffer getMaster] getName]
+    $buffer swapMaster $bigger
+    lappend lines [format "  leaf %s: %d of %d sinks late, worst %.1f ps, %.1f um from %s: %s from %s to %s" \
+      $name [llength $entries] $sinks $worst $reach [$parent getName] [$buffer getName] $old [$bigger getName]]
+  }
+  global_connect
   return $lines
 }
 
@@ -575,10 +658,15 @@ proc pin_slack {pin side} {
   return $worst
 }
 
-proc repair_hold {round hold_target} {
+# Endpoints under select_below (by default the target itself) get delay
+# cells until they reach the target.
+proc repair_hold {round hold_target {select_below {}}} {
   global hold_cells db units
-  set endpoints [hold_endpoints $hold_target]
-  set lines [list [format "hold endpoints under %.1f ps: %d" $hold_target [dict size $endpoints]]]
+  if {$select_below eq ""} {
+    set select_below $hold_target
+  }
+  set endpoints [hold_endpoints $select_below]
+  set lines [list [format "hold endpoints under %.1f ps: %d" $select_below [dict size $endpoints]]]
   set index 0
   dict for {name entry} $endpoints {
     lassign $entry slack pin
@@ -710,7 +798,7 @@ proc stopped_nets {text} {
 # prints a broken net's name outside its logger. It returns the number of
 # routes and the nets added.
 proc route_unrouted {drc} {
-  global build
+  global build output
   set added {}
   for {set routes 1} {1} {incr routes} {
     file delete $drc
@@ -733,7 +821,7 @@ proc route_unrouted {drc} {
       }
     }
     if {![llength $nets] || $routes > 3} {
-      write_db $build/7_2_close.failed.odb
+      write_db $build/$output.failed.odb
       error "close: detailed routing stopped ($message) in route $routes, with [llength $nets] nets named that still had wires"
     }
     puts "close: detailed routing stopped ($message), [llength $nets] nets named there lose their wires too"
@@ -745,19 +833,19 @@ proc route_unrouted {drc} {
 # next round's router and the stage's database still need them. The routed
 # database is therefore extracted in a session of its own.
 proc extract_routed {} {
-  global build platform extraction_liberty
-  set routed $build/7_2_close.routed.odb
+  global build platform extraction_liberty output
+  set routed $build/$output.routed.odb
   write_db $routed
-  file delete $build/7_2_close.spef
+  file delete $build/$output.spef
   set commands [join [list \
     [list read_liberty $extraction_liberty] \
     [list read_db $routed] \
     [list define_process_corner -ext_model_index 0 X] \
     [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules] \
-    [list write_spef $build/7_2_close.spef]] \n]
+    [list write_spef $build/$output.spef]] \n]
   exec openroad -no_init -no_splash -threads [ord::thread_count] -exit /dev/stdin << $commands >@ stdout 2>@ stderr
   file delete $routed
-  read_parasitics $build/7_2_close.spef
+  read_parasitics $build/$output.spef
 }
 
 # Route what changed, extract every net and read the new parasitics
@@ -767,7 +855,7 @@ proc extract_routed {} {
 # again moved paths by tens of ps, more than the edits
 # (runs/boldo_sce-route-8.rst).
 proc route_changes {round} {
-  global block build reports
+  global block build reports output
   legalize_changes
   set changed [changed_nets]
   foreach net $changed {
@@ -791,23 +879,47 @@ proc route_changes {round} {
     close $file
   }
   if {$markers} {
-    write_db $build/7_2_close.failed.odb
+    write_db $build/$output.failed.odb
     error "close: $markers violations remain after detailed routing in round $round, see $drc"
   }
   global_connect
   extract_routed
-  return [format "round %d: %d nets routed again (%d changed, %d named by the router), %d detailed routes, %.1f min on %d threads, %d violations" \
+  return [format "round %s: %d nets routed again (%d changed, %d named by the router), %d detailed routes, %.1f min on %d threads, %d violations" \
     $round [expr {$unrouted + [llength $added]}] [llength $changed] [llength $added] $routes $minutes \
     $::env(BOLDO_ROUTE_THREADS) $markers]
 }
 
-file delete $build/7_2_close.spef
-read_parasitics $build/7_1_eco.spef
-set report_lines [list "level                $level" [slack_line "eco, extracted"]]
+file delete $build/$output.spef
+read_parasitics $build/$input.spef
+set report_lines [list "level                $level" [slack_line "$step, extracted"]]
 
 # Rounds
 # The first round takes the clock and slew edits, which move hold; every
 # round takes the hold endpoints that remain.
+if {$step eq "shift"} {
+  # One round of hold at the load pins, judged on the shift mode's wires.
+  # Only pins that miss get cells: a delay cell on a data pin also delays
+  # the functional paths into it, which this session does not time. In a
+  # trial on close-3's database with the usual target, four data pins of the
+  # loader and the spine at 0.4 to 3.6 ps would have taken cells too.
+  set before [slack_line "shift, before"]
+  snapshot
+  global_route -start_incremental
+  set lines [repair_hold shift $hold_target 0.0]
+  foreach line $lines {
+    puts "close: $line"
+  }
+  lappend report_lines {*}$lines
+  if {[llength [changed_nets]]} {
+    set routed [route_changes shift]
+    puts "close: $routed"
+    lappend report_lines $routed $before [slack_line "shift, after"]
+  } else {
+    global_route -end_incremental
+    lappend report_lines "shift: nothing to change"
+  }
+  set max_rounds 0
+}
 for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$round > 1 && ![sign_off_misses]} {
     lappend report_lines "round $round: not needed, sign-off's limits are met on the extracted wires"
@@ -842,9 +954,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 
 check_supplies close
-finish_stage close 7_2_close.odb
-if {![file exists $build/7_2_close.spef]} {
-  file copy -force $build/7_1_eco.spef $build/7_2_close.spef
+finish_stage close$suffix $output.odb
+if {![file exists $build/$output.spef]} {
+  file copy -force $build/$input.spef $build/$output.spef
 }
 
 # What remains on the final wires
@@ -856,16 +968,16 @@ lappend remaining "capacitance violations: [sta::max_capacitance_violation_count
 lappend report_lines {*}$remaining
 lappend report_lines [format "cell area            %.1f um2" [cell_area]]
 
-set report [open $reports/close.rpt w]
+set report [open $reports/close$suffix.rpt w]
 puts $report [join $report_lines \n]
 close $report
-puts [read [open $reports/close.rpt]]
+puts [read [open $reports/close$suffix.rpt]]
 
 # Slew violators are reported a corner at a time, as slew_violators does. On
 # the top, after two rounds, a report of slew and capacitance over every
 # corner stopped the stage (invalid command name "_capacitance"), which a
 # fresh session on the same database did not repeat.
-set timing $reports/close.timing.rpt
+set timing $reports/close$suffix.timing.rpt
 file delete $timing
 foreach corner $corners {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
