@@ -1,5 +1,5 @@
 Top at 52%: M6 over the tiles opened to the top (fourth attempt, not kept)
-========================================================================
+==========================================================================
 
 The tile routes its signals on M2 to M6, but at its own global route it used
 0.81% of its M6 tracks (807 of 99,621), and its abstract blocked M6 over the
