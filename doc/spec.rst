@@ -1014,10 +1014,10 @@ The top is synthesized by ORFS and then built by our own OpenROAD stages
    * - Stage
      - Database
      - What it does
-   * - floorplan, scan, power grid
+   * - floorplan, scan, power grid, bumps
      - 2_floorplan, 3_scan, 4_pdn
-     - outline, macros and pins; scan flops swapped in; grid and bump feed
-       points
+     - outline, macros and pins; scan flops swapped in; grid; bump feed
+       points for sign-off (power_sources.toml)
    * - placement
      - 5_place
      - global placement, scan chains stitched by location, repair
@@ -1030,21 +1030,25 @@ The top is synthesized by ORFS and then built by our own OpenROAD stages
      - tree, scan enable and scan mode trees and shift hold in the shift
        mode, then setup and hold in the functional mode
    * - routing
-     - 7_route
-     - global route with repair, detailed route, extraction
+     - 7_0_groute, 7_route
+     - global route (handed on without repair: runs/boldo_sce-groute-6.rst
+       and runs/boldo_sce-groute-7.rst), detailed route, extraction
    * - ECO
      - 7_1_eco
      - shift then functional repair on the route's extracted wires, clock
-       buffers upsized, every signal net routed again
+       buffers upsized, the nets that either changed routed again
    * - closing ECO
-     - 7_2_close
+     - 7_2_close_func, 7_2_close
      - on the ECO's extracted wires, at the pins that miss: setup by sizing
        alone, a delay cell beside each load pin short of hold, the next size
-       for a driver whose loads miss slew, late port registers one level up
-       their clock tree, slow clock leaves split by a copy of their buffer;
-       every data net and the changed clock nets routed again and
-       extracted, a second round only where sign-off's limits are still
-       missed
+       for a driver whose loads miss slew, late port registers given a copy
+       of their leaf's buffer at their centre (or a larger leaf buffer),
+       slow clock leaves split by a copy of their buffer, hold cells taken
+       off input port trunks where setup misses through them; only the
+       changed nets routed again and every net extracted, a second round
+       only where sign-off's limits are still missed; then, in a session
+       with the shift mode's constraints, a delay cell at each load pin that
+       misses the shift mode's hold
    * - finishing, views
      - final, views
      - fill, GDS with the tile's layout, netlist, SPEF, LEF and Liberty
