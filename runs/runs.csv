@@ -82,3 +82,5 @@ close-3,2026-12-22,4734daf,boldo_sce,closing ECO,-38.9,,-7.9,0,0,8844.7,a5bd7fd3
 signoff-13,2026-12-22,2cba61e,boldo_sce,sign-off,-46.2,-93.6,-23.7,0,0,8723.6,592c948185350917,"52% top after close-3: SIGNOFF FAIL, 25 passed; ir failed (VSS 2.72%), slack, clocks and electrical open; goals and record failed on the stale die-area row and recorded figures, both now updated; tile SIGNOFF PASS in the same make signoff; own checks pass but flat timing (runs/boldo_sce-signoff-4.rst)"
 ir-1,2026-12-22,cfac3f0,boldo_sce,sign-off ir only,,,,,,,592c948185350917,"signoff run --only ir on signoff-13's final database (2cba61e) with the bump feed along each pad's length (flow/boldo_sce/bumps.tcl): VDD 1.35%, VSS 1.88% against 2.2% (runs/boldo_sce-ir-1.rst)"
 groute-14,2026-12-22,cfac3f0,boldo_sce,global route,-310.1,-38992.4,-164.3,579,,,,"trial on place-10's tree: M2 to M6 blocked in the die margin beside the tiles, where 44 spine nets had detoured; 50 extra iterations, overflow 579 (M6 437); stopped before its repair, blockage not kept (runs/boldo_sce-groute-7.rst)"
+close-4,2026-12-22,22bce30,boldo_sce,closing ECO,3.4,,3.7,0,0,8797.6,19ea4dfaae284dca,"52%, on eco-5: late port registers given leaf-buffer copies or larger leaf buffers instead of moves up the tree; two functional rounds (944 and 623 nets routed again), setup 3.4 ps SS, hold -8.6 ps FF; then the shift-mode session mended 2 endpoints, hold 3.7 ps FF in both modes (runs/boldo_sce-close-4.rst)"
+signoff-14,2026-12-22,332df0d,boldo_sce,sign-off,-0.9,-2.2,3.7,0,0,8676.5,30eeed5b93e712f3,"make signoff THREADS=10 on close-4: tile SIGNOFF PASS; top SIGNOFF FAIL, 27 passed: ir passes (VSS 1.88%); slack open (setup -0.9 ps SS, 3 endpoints), clocks open (port skew 92.0 ps at scan_head_q[12], 37 clock pins over 60 ps), electrical open (8 pins, worst 620 ps); record failed on the new slack figures, now recorded (runs/boldo_sce-signoff-5.rst)"

@@ -9,11 +9,11 @@ boldo_sce,core_area_um2,80640.2
 boldo_sce,die_area_um2,83980.8
 boldo_sce,excepted_endpoints,162
 boldo_sce,exceptions,9
-boldo_sce,hold_slack_ns,-0.02368
+boldo_sce,hold_slack_ns,0.003714
 boldo_sce,max_delays_ns,0.943
 boldo_sce,period_ns,0.943
 boldo_sce,power_mw,187.806
-boldo_sce,setup_slack_ns,-0.046209
+boldo_sce,setup_slack_ns,-0.000873
 boldo_sce,synth_cells,56196
 boldo_sce,timed_endpoints,61264
 boldo_sce,wire_length_um,843307
