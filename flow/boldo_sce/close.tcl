@@ -23,9 +23,18 @@
 # which the shift mode times as one domain (runs/boldo_sce-signoff-4.rst).
 # The delay cells that it adds sit on scan enables, scan inputs and those
 # crossings' data pins; the finishing stage reports func timing after it.
+#
+# Between them, the fix step makes one more functional round on the func
+# step's database for what sign-off still found after close-4 (run
+# signoff-14, runs/boldo_sce-signoff-5.rst): port registers that hang far
+# from the driver of their clock net move to a nearby leaf of the tree,
+# drivers of data nets over the slew target take as many sizes as the net
+# needs, with a buffer half-way where the largest is not enough, and setup
+# is sized with a wider margin, since sign-off read setup 4.3 ps below this
+# stage's own figure.
 set step [expr {[info exists ::env(BOLDO_CLOSE_STEP)] ? $::env(BOLDO_CLOSE_STEP) : "func"}]
-if {$step ni {func shift}} {
-  error "close: BOLDO_CLOSE_STEP is func or shift, not $step"
+if {$step ni {func fix shift}} {
+  error "close: BOLDO_CLOSE_STEP is func, fix or shift, not $step"
 }
 define_corners slow typical fast
 foreach liberty $::env(BOLDO_LIBS) {
@@ -43,9 +52,13 @@ source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
 if {$step eq "shift"} {
   set ::env(BOLDO_SDC) $::env(BOLDO_ROOT)/constraints/$level.shift.sdc
-  set input 7_2_close_func
+  set input 7_2_close_fix
   set output 7_2_close
   set suffix .shift
+} elseif {$step eq "fix"} {
+  set input 7_2_close_func
+  set output 7_2_close_fix
+  set suffix .fix
 } else {
   set input 7_1_eco
   set output 7_2_close_func
@@ -611,16 +624,182 @@ proc repair_data_slew {} {
 
 # Setup misses at any corner are repaired by sizing alone, which leaves
 # every net as it is routed, so the extracted wires still hold.
+# Slew at a pin at one corner in ps, rise or fall
+proc pin_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set scenes [list [sta::find_scene $corner]]
+  expr {max([$vertex slew_scenes_string rise $scenes max 0 3], [$vertex slew_scenes_string fall $scenes max 0 3])}
+}
+
+# Data nets over the slew target at the slow corner: the driver takes the
+# next size until the net's worst pin is under the target, judged on the
+# net's extracted wire, which sizing leaves as it is; where the largest size
+# is not enough, the missing loads get a buffer half-way between the driver
+# and their centre.
+proc repair_data_slew_full {} {
+  global block slew_target
+  set by_net {}
+  foreach entry [slew_violators slow $slew_target] {
+    lassign $entry name limit slew
+    set pin [sta::get_port_pin_error pin $name]
+    if {[$pin is_top_level_port]} continue
+    set iterm [db_pin $pin]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    dict lappend by_net [[$iterm getNet] getName] [list $pin $slew]
+  }
+  set lines [list "data nets over $slew_target ps at slow: [dict size $by_net]"]
+  set index 0
+  dict for {name entries} $by_net {
+    set net [$block findNet $name]
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      lappend lines [format "  %s %.1f ps, driven by a port, left" $name $worst]
+      continue
+    }
+    set inst [$driver getInst]
+    set first [[$inst getMaster] getName]
+    set now $worst
+    while {$now > $slew_target} {
+      set bigger [next_size [$inst getMaster]]
+      if {$bigger eq "NULL" || [string match BUFx24* [[$inst getMaster] getName]]} break
+      $inst swapMaster $bigger
+      set now [tcl::mathfunc::max {*}[lmap pin $pins {pin_slew $pin slow}]]
+    }
+    set line [format "  %s %.1f ps, driver %s from %s to %s: %.1f ps" $name $worst [$inst getName] $first \
+      [[$inst getMaster] getName] $now]
+    if {$now > $slew_target} {
+      set loads {}
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        if {[get_property $pin direction] ne "input"} continue
+        lappend loads $pin
+        lassign [[db_pin $pin] getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      if {[llength $loads]} {
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list [micron $x] [micron $y]] \
+          -buffer_name close_fix_buffer$index -net_name close_fix_net$index
+        incr index
+        append line [format ", %d loads to a buffer half-way at %.1f, %.1f um" [llength $loads] [micron $x] [micron $y]]
+      }
+    }
+    lappend lines $line
+  }
+  return $lines
+}
+
+# Late port registers far from their clock net's driver. A register more
+# than 50 um from that driver and later than the port target moves to the
+# output net of the nearest clock buffer within 30 um whose register sinks
+# arrive within the target of the port registers' mean. In signoff-14,
+# scan_head_q[12] hung 117 um from its driver, 92 ps late, with a leaf
+# buffer 24 um away.
+proc near_leaf_port_registers {} {
+  global block port_target units
+  sta::worst_slack_cmd max
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [db_pin $pin] $pin
+  }
+  set arrivals {}
+  set sums {}
+  foreach pin [port_register_clocks] {
+    set times [clock_arrivals $pin]
+    if {![dict size $times]} continue
+    dict set arrivals $pin $times
+    dict for {corner time} $times {
+      dict lappend sums $corner $time
+    }
+  }
+  set means {}
+  dict for {corner times} $sums {
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  proc offset {times means} {
+    set worst 0.0
+    dict for {corner time} $times {
+      set offset [expr {$time - [dict get $means $corner]}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    return $worst
+  }
+  # Clock buffers that drive register clock pins: {inst x y net sink}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    foreach iterm [$out getITerms] {
+      if {[dict exists $clock_pins $iterm]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $inst $x $y $out [dict get $clock_pins $iterm]]
+        break
+      }
+    }
+  }
+  set lines [list [format "port registers far from their clock driver: %d clock buffers drive registers" [llength $leaves]]]
+  dict for {pin times} $arrivals {
+    set late [offset $times $means]
+    if {$late <= $port_target} continue
+    set iterm [db_pin $pin]
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [$iterm getAvgXY] ok x y
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+    if {$distance <= 50.0} continue
+    set candidates {}
+    foreach leaf $leaves {
+      lassign $leaf inst leaf_x leaf_y out sink
+      if {$out eq $net} continue
+      set reach [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units)}]
+      if {$reach <= 30.0} {
+        lappend candidates [list $reach {*}$leaf]
+      }
+    }
+    set moved 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate reach inst leaf_x leaf_y out sink
+      set offset [offset [clock_arrivals $sink] $means]
+      if {abs($offset) > $port_target - 5.0} continue
+      $iterm disconnect
+      $iterm connect $out
+      lappend lines [format "  %s %.1f ps late, %.1f um from its driver: to %s (%.1f um away, its sinks %+.1f ps from the mean)" \
+        [get_full_name $pin] $late $distance [$out getName] $reach $offset]
+      set moved 1
+      break
+    }
+    if {!$moved} {
+      lappend lines [format "  %s %.1f ps late, %.1f um from its driver: no leaf within 30 um near the mean (%d looked at)" \
+        [get_full_name $pin] $late $distance [llength $candidates]]
+    }
+  }
+  return $lines
+}
+
+# Setup is sized where the worst slack is under the trigger, up to the margin
+set setup_trigger 2.0
+set setup_margin 3.0
 proc repair_setup {} {
   set worst Inf
   foreach corner $::corners {
     set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]])}]
   }
   set line [format "setup: worst %.1f ps" $worst]
-  if {$worst >= 2.0} {
+  if {$worst >= $::setup_trigger} {
     return [list "$line, no repair"]
   }
-  repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $::setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
   set after Inf
   foreach corner $::corners {
     set after [expr {min($after, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]])}]
@@ -896,6 +1075,32 @@ set report_lines [list "level                $level" [slack_line "$step, extract
 # Rounds
 # The first round takes the clock and slew edits, which move hold; every
 # round takes the hold endpoints that remain.
+if {$step eq "fix"} {
+  set setup_trigger 8.0
+  set setup_margin 8.0
+  set before [slack_line "fix, before"]
+  snapshot
+  global_route -start_incremental
+  set lines {}
+  lappend lines {*}[near_leaf_port_registers]
+  lappend lines {*}[split_slow_leaves]
+  lappend lines {*}[repair_data_slew_full]
+  lappend lines {*}[repair_setup]
+  lappend lines {*}[repair_hold fix $hold_target]
+  foreach line $lines {
+    puts "close: $line"
+  }
+  lappend report_lines {*}$lines
+  if {[llength [changed_nets]]} {
+    set routed [route_changes fix]
+    puts "close: $routed"
+    lappend report_lines $routed $before [slack_line "fix, after"]
+  } else {
+    global_route -end_incremental
+    lappend report_lines "fix: nothing to change"
+  }
+  set max_rounds 0
+}
 if {$step eq "shift"} {
   # One round of hold at the load pins, judged on the shift mode's wires.
   # Only pins that miss get cells: a delay cell on a data pin also delays
