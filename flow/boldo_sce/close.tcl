@@ -531,8 +531,13 @@ proc split_slow_leaves {} {
     }
     set ranked [lsort -real -index 0 $ranked]
     set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
-    set copy_net [odb::dbNet_create $block "${name}_split"]
+    # A leaf split in an earlier step already has the first names
+    set tag _split
+    for {set count 2} {[$block findInst "[$buffer getName]$tag"] ne "NULL" || [$block findNet "${name}$tag"] ne "NULL"} {incr count} {
+      set tag _split$count
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]$tag"]
+    set copy_net [odb::dbNet_create $block "${name}$tag"]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$buffer findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
@@ -639,18 +644,24 @@ proc pin_slew {pin corner} {
 proc repair_data_slew_full {} {
   global block slew_target
   set by_net {}
+  set net_of {}
   foreach entry [slew_violators slow $slew_target] {
     lassign $entry name limit slew
     set pin [sta::get_port_pin_error pin $name]
     if {[$pin is_top_level_port]} continue
     set iterm [db_pin $pin]
     if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    # Pins of the tiles and memories are left to the earlier rounds:
+    # sign-off flagged none of them in signoff-14, though the tile inputs
+    # that the spine drives over long routes read up to 868 ps here
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     dict lappend by_net [[$iterm getNet] getName] [list $pin $slew]
+    dict set net_of [[$iterm getNet] getName] [$iterm getNet]
   }
   set lines [list "data nets over $slew_target ps at slow: [dict size $by_net]"]
   set index 0
   dict for {name entries} $by_net {
-    set net [$block findNet $name]
+    set net [dict get $net_of $name]
     set pins [lmap entry $entries {lindex $entry 0}]
     set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
     set driver [driver_of $net]
@@ -693,6 +704,23 @@ proc repair_data_slew_full {} {
     lappend lines $line
   }
   return $lines
+}
+
+# The cell or port that a clock net comes from through buffers alone: a
+# clock gate, an inverter or the clock port
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "cell [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "close: no clock source within 64 buffers of [$net getName]"
 }
 
 # Late port registers far from their clock net's driver. A register more
@@ -759,9 +787,13 @@ proc near_leaf_port_registers {} {
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
     if {$distance <= 50.0} continue
     set candidates {}
+    set source [clock_source $net]
     foreach leaf $leaves {
       lassign $leaf inst leaf_x leaf_y out sink
       if {$out eq $net} continue
+      # Only a leaf of the same gate or root: a leaf behind a clock gate
+      # would clock the register only when that gate is open
+      if {[clock_source $out] ne $source} continue
       set reach [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units)}]
       if {$reach <= 30.0} {
         lappend candidates [list $reach {*}$leaf]
@@ -1082,9 +1114,13 @@ if {$step eq "fix"} {
   snapshot
   global_route -start_incremental
   set lines {}
-  lappend lines {*}[near_leaf_port_registers]
-  lappend lines {*}[split_slow_leaves]
-  lappend lines {*}[repair_data_slew_full]
+  if {[catch {
+    lappend lines {*}[near_leaf_port_registers]
+    lappend lines {*}[split_slow_leaves]
+    lappend lines {*}[repair_data_slew_full]
+  } message]} {
+    error "close: fix step stopped: $::errorInfo"
+  }
   lappend lines {*}[repair_setup]
   lappend lines {*}[repair_hold fix $hold_target]
   foreach line $lines {
