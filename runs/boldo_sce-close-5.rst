@@ -70,3 +70,15 @@ took setup from -53.6 ps (with the new buffers' nets not yet routed) to
 The worst hold after the step, -15.9 ps at FF, is ``scan_in[12]`` into
 ``scan_head_q[12]``, whose clock the leaf split moved. The database is
 7_2_close_fix.odb (ad8e484d).
+
+Shift session after the fix step
+--------------------------------
+
+On the fix step's wires, three shift-mode endpoints missed hold at FF:
+``scan_head_q[12]`` SI (-15.9 ps) and D (-13.9 ps), and ``scan_head_q[9]``
+D (-0.4 ps). Each took one delay cell; 5 nets were routed again in 8.3 min
+on 14 threads, with no violation. The shift mode's hold then read 2.4, 5.3
+and 0.1 ps at SS, TT and FF. The finishing stage's report on the result
+(final.odb) reads functional setup 7.7 ps at SS and hold 0.1 ps at FF: the
+delay cell at ``scan_head_q[12]`` D serves the functional mode's miss on
+the same pin too. The database is 7_2_close.odb (see runs/runs.csv).
