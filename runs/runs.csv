@@ -85,3 +85,4 @@ groute-14,2026-12-22,cfac3f0,boldo_sce,global route,-310.1,-38992.4,-164.3,579,,
 close-4,2026-12-22,22bce30,boldo_sce,closing ECO,3.4,,3.7,0,0,8797.6,19ea4dfaae284dca,"52%, on eco-5: late port registers given leaf-buffer copies or larger leaf buffers instead of moves up the tree; two functional rounds (944 and 623 nets routed again), setup 3.4 ps SS, hold -8.6 ps FF; then the shift-mode session mended 2 endpoints, hold 3.7 ps FF in both modes (runs/boldo_sce-close-4.rst)"
 signoff-14,2026-12-22,332df0d,boldo_sce,sign-off,-0.9,-2.2,3.7,0,0,8676.5,30eeed5b93e712f3,"make signoff THREADS=10 on close-4: tile SIGNOFF PASS; top SIGNOFF FAIL, 27 passed: ir passes (VSS 1.88%); slack open (setup -0.9 ps SS, 3 endpoints), clocks open (port skew 92.0 ps at scan_head_q[12], 37 clock pins over 60 ps), electrical open (8 pins, worst 620 ps); record failed on the new slack figures, now recorded (runs/boldo_sce-signoff-5.rst)"
 close-5,2026-12-22,0b9989a,boldo_sce,closing ECO,7.7,,0.1,0,0,8802.0,6e6efbf3b15775ce,"fix step on close-4's functional database (7_2_close_fix ad8e484d): 17 late loader registers to nearby clk_regs leaves, 4 leaves split, 10 slow nets sized (6 with a buffer half-way), setup sized to an 8 ps margin, 18 hold endpoints; 95 nets routed again; then the shift session: 3 endpoints, 5 nets; setup 7.7 ps SS, hold 0.1 ps FF, 1 clock pin over 55 ps at TT (runs/boldo_sce-close-5.rst)"
+signoff-15,2026-12-22,78cf2f1,boldo_sce,sign-off,4.3,0.0,2.0,0,0,8681.2,cfc7b18f268cc285,"make signoff THREADS=14 on close-5: tile SIGNOFF PASS; top SIGNOFF FAIL, 28 passed: setup +4.3 ps SS and hold +2.0 ps FF in both modes, ir and record pass; slack failed only on its now empty pending row (removed); clocks open (port skew 93.0 ps at the east scan head registers, 1 clock pin at 87.3 ps), electrical open (1 pin, 326.6 ps) (runs/boldo_sce-signoff-6.rst)"
