@@ -446,17 +446,23 @@ The beat formats and the pass order are in the specification. In short:
 Open items
 ==========
 
-* The top is not signed off (run signoff-13, commit 2cba61e). Its static
-  IR drop on ``VSS`` is 2.72% against its 2.2% share, so the chip's grid
-  may not count on the block's figure until the block's mesh or bump feed is
-  changed. Its slack, clock and electrical checks stay open (setup -46.2 ps
-  at SS, hold -23.7 ps at FF in shift, port skew 91.7 ps, 55 pins over the
-  slew limit), and the flat timing check finds the same misses. All stand in
-  the sign-off pending list with their figures.
-* The views in the hand-off are those of run close-3, read back by
+* The top is not signed off (run signoff-15, commit 78cf2f1). Setup
+  (+4.3 ps at SS), hold (+2.0 ps at FF in both modes) and static IR drop
+  (``VSS`` 1.88%, ``VDD`` 1.35% against its 2.2% share, with the bump feed
+  described above) pass. Its clock checks stay open: port skew 93.0 ps
+  against 47.2 ps at the scan head registers beside the east scan pins,
+  which arrive 80 to 93 ps after the port registers' mean, and 87.3 ps of
+  clock slew at one of them; the electrical check has one clock buffer
+  input at 326.6 ps against 320 ps on the same branch. The flat timing
+  check finds hold 1.6 ps short at FF on one tile-output path into the
+  spine (``u_spine/wing_data[10]``) that the tile's Liberty view reads as
+  met. All stand in the sign-off pending list with their figures. For the
+  chip, the ``scan_in`` ports of those registers need up to 93 ps more
+  hold margin than the port budgets above give.
+* The views in the hand-off are those of run close-5, read back by
   ``make handoff-readback``: the outline, the 891 pins and their edges agree
   with the floorplan above. They are the best routed views, not signed-off
-  ones.
+  ones. The clock insertion figures above are from close-3's views.
 * The memories' Liberty views are typical-only, and their cells are empty in
   the GDS. Chip-level DRC and LVS must take them as the kit's black boxes.
 * The Liberty views carry no supply pin attributes, and list ``VDD`` and
