@@ -60,11 +60,13 @@ $(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_eco
 # port registers and slow clock leaves, mended at the pins that miss, with
 # only the changed nets routed again. One session a mode: the functional
 # rounds, one more functional round for what sign-off found after them
-# (the fix step), then the shift mode's hold.
+# (the fix step), a round on the fix step's wires (the trim step), then the
+# shift mode's hold.
 $(eval $(call stamp_rule,top_close,$(BOLDO_ROOT)/flow/boldo_sce/close.tcl))
 $(TOP_BUILD)/7_2_close.odb: $(TOP_BUILD)/7_1_eco.odb $(STAMPS)/top_close
 	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close_func,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_CLOSE_STEP=func)
 	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close_fix,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_CLOSE_STEP=fix)
+	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close_trim,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_CLOSE_STEP=trim)
 	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_CLOSE_STEP=shift)
 
 # The tile's own layout goes into the top's GDS. The fanout report is written

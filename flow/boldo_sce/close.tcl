@@ -14,9 +14,10 @@
 # still missed. Sign-off's clock limits are at the typical corner, so that
 # corner is loaded beside the slow and fast ones.
 #
-# Two sessions, one a mode. The func step makes the rounds above on the
-# ECO's database. The shift step then reads the shift mode's constraints on
-# the func step's database and mends only hold, at the load pins, since the
+# Four sessions. The func step makes the rounds above on the ECO's
+# database; the fix and trim steps below follow it in the same mode. The
+# shift step then reads the shift mode's constraints on the trim step's
+# database and mends only hold, at the load pins, since the
 # func step's clock edits move the shift mode's hold too: after close-3,
 # sign-off found 10 shift-mode hold misses at FF, down to -23.7 ps, from
 # scan_en into spine scan enables and on the register port's crossings,
@@ -31,10 +32,15 @@
 # drivers of data nets over the slew target take as many sizes as the net
 # needs, with a buffer half-way where the largest is not enough, and setup
 # is sized with a wider margin, since sign-off read setup 4.3 ps below this
-# stage's own figure.
+# stage's own figure. After signoff-15 (runs/boldo_sce-signoff-6.rst) it
+# also gives late port registers that no near leaf took a leaf of their own,
+# fed from an earlier net of the tree, and asks hold on paths launched by a
+# tile for 6 ps more. The trim step then takes out, on the fix step's wires,
+# the delay cells that an earlier clock has made a setup cost, and mends
+# hold and setup once more.
 set step [expr {[info exists ::env(BOLDO_CLOSE_STEP)] ? $::env(BOLDO_CLOSE_STEP) : "func"}]
-if {$step ni {func fix shift}} {
-  error "close: BOLDO_CLOSE_STEP is func, fix or shift, not $step"
+if {$step ni {func fix trim shift}} {
+  error "close: BOLDO_CLOSE_STEP is func, fix, trim or shift, not $step"
 }
 define_corners slow typical fast
 foreach liberty $::env(BOLDO_LIBS) {
@@ -52,9 +58,13 @@ source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
 if {$step eq "shift"} {
   set ::env(BOLDO_SDC) $::env(BOLDO_ROOT)/constraints/$level.shift.sdc
-  set input 7_2_close_fix
+  set input 7_2_close_trim
   set output 7_2_close
   set suffix .shift
+} elseif {$step eq "trim"} {
+  set input 7_2_close_fix
+  set output 7_2_close_trim
+  set suffix .trim
 } elseif {$step eq "fix"} {
   set input 7_2_close_func
   set output 7_2_close_fix
@@ -85,9 +95,15 @@ set slew_target 305.0
 set clock_slew_target 55.0
 set port_target 40.0
 set max_rounds 2
+# Hold asked for beyond the target on paths launched by a tile, in the fix
+# step: see hold_endpoints
+set tile_hold_margin 6.0
+# Copies of slow leaves far from their parent's driver are fed by a chain,
+# in the fix step: see split_slow_leaves
+set split_feed 0
 if {[info exists ::env(BOLDO_CLOSE_TARGETS)]} {
   dict for {name value} $::env(BOLDO_CLOSE_TARGETS) {
-    if {$name ni {hold_target slew_target clock_slew_target port_target max_rounds}} {
+    if {$name ni {hold_target slew_target clock_slew_target port_target max_rounds tile_hold_margin}} {
       error "close: BOLDO_CLOSE_TARGETS names no target $name"
     }
     set $name $value
@@ -550,9 +566,29 @@ proc split_slow_leaves {} {
       incr sum_x $x
       incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    set copy_x [expr {$sum_x / [llength $far]}]
+    set copy_y [expr {$sum_y / [llength $far]}]
+    $copy setLocation $copy_x $copy_y
     $copy setPlacementStatus PLACED
-    lappend lines [format "  %s %.1f ps, %d of %d sinks to %s" $name $worst [llength $far] [llength $sinks] [$copy getName]]
+    set fed ""
+    # In the fix step, a copy that stands more than 60 um from its parent
+    # net's driver is fed by a chain of buffers, as feed_slow_clock_buffers
+    # does, instead of by a long wire of the parent net.
+    set parent [[$buffer findITerm A] getNet]
+    set parent_driver [driver_of $parent]
+    if {$::split_feed && $parent_driver ne "NULL"} {
+      lassign [$parent_driver getAvgXY] ok driver_x driver_y
+      set distance [expr {(abs($copy_x - $driver_x) + abs($copy_y - $driver_y)) / double($::units)}]
+      set stages [expr {int(ceil($distance / $::feed_spacing))}]
+      if {$stages > 1} {
+        set end_x [expr {$copy_x - ($copy_x - $driver_x) / double($stages + 1)}]
+        set last [feed_chain $parent $driver_x $driver_y $end_x $copy_y $stages "[$copy getName]_feed"]
+        [$copy findITerm A] disconnect
+        [$copy findITerm A] connect $last
+        set fed [format ", fed by %d buffers over %.1f um" $stages $distance]
+      }
+    }
+    lappend lines [format "  %s %.1f ps, %d of %d sinks to %s%s" $name $worst [llength $far] [llength $sinks] [$copy getName] $fed]
   }
   global_connect
   return [linsert $lines 0 "clock leaves over $clock_slew_target ps at typical: [dict size $slow_nets]"]
@@ -819,6 +855,262 @@ proc near_leaf_port_registers {} {
   return $lines
 }
 
+# A chain of clock buffers from a net, beside its driver at (from_x, from_y),
+# to (to_x, to_y): up or down to the end's row, then along it, with the
+# given number of buffers spread evenly, the first beside the driver and the
+# last at the end. It returns the last buffer's output net.
+proc feed_chain {net from_x from_y to_x to_y stages name} {
+  global block db feed_buffer
+  set master [$db findMaster $feed_buffer]
+  set rise [expr {$to_y - $from_y}]
+  set run [expr {$to_x - $from_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set previous $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stages > 1 ? $length * $stage / ($stages - 1) : $length}]
+    if {$along <= abs($rise)} {
+      set x $from_x
+      set y [expr {$from_y + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set x [expr {$from_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+      set y $to_y
+    }
+    set buffer [odb::dbInst_create $block $master "${name}_$stage"]
+    set output [odb::dbNet_create $block "${name}_net_$stage"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set previous $output
+  }
+  return $previous
+}
+
+# Late port registers that no near leaf took get a leaf of their own, fed
+# from an earlier net of their clock path by a chain of buffers. In
+# signoff-15 the east scan head registers (x 571 to 638 um) arrived 80 to
+# 93 ps after the port registers' mean. Their leaves were a long-wire
+# buffer and two copies of it, which hung on a leaf-level net up to 250 um
+# from its driver with 213 to 327 ps of slew at their inputs, and no leaf
+# within 30 um arrived near the mean. Here the late registers within 30 um
+# of one another form a group of one clock source. Its new leaf stands at
+# the group's centre. The chain starts with a buffer beside the driver of
+# one net on the group's present clock path, runs to the centre's row and
+# along it, and has a buffer every 60 um at most. The net chosen is the one
+# whose driver's arrival, plus 22 ps a buffer, comes nearest to the mean
+# at the typical corner: the tree's own BUFx12f stages take 22 to 23 ps
+# over 45 um there (signoff-15's database).
+set feed_spacing 60.0
+set feed_stage_ps 22.0
+set feed_buffer BUFx12f_ASAP7_75t_L
+proc feed_late_port_registers {} {
+  global block port_target units feed_spacing feed_stage_ps
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set sums {}
+  foreach pin [port_register_clocks] {
+    set times [clock_arrivals $pin]
+    if {![dict size $times]} continue
+    dict set arrivals $pin $times
+    dict for {corner time} $times {
+      dict lappend sums $corner $time
+    }
+  }
+  set means {}
+  dict for {corner times} $sums {
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  # Late registers: {iterm x y offset source name}
+  set late {}
+  dict for {pin times} $arrivals {
+    set worst 0.0
+    dict for {corner time} $times {
+      set offset [expr {$time - [dict get $means $corner]}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    if {$worst <= $port_target} continue
+    set iterm [db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    lappend late [list $iterm $x $y $worst [clock_source [$iterm getNet]] [get_full_name $pin]]
+  }
+  set lines [list [format "late port registers for leaves of their own: %d over %.1f ps" [llength $late] $port_target]]
+  set groups {}
+  foreach entry [lsort -integer -index 1 $late] {
+    lassign $entry iterm x y worst source
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] - first_x first_y - first_source
+      if {$first_source eq $source && abs($x - $first_x) + abs($y - $first_y) <= 30.0 * $units} {
+        set group [lindex $groups $index]
+        lappend group $entry
+        lset groups $index $group
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $entry]
+    }
+  }
+  set target [dict get $means typical]
+  set group_index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    # Candidate nets, from the group's first register up its clock path
+    set best {}
+    set net [[lindex $group 0 0] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set arrival [dict get [clock_arrivals [get_pins "[$inst getName]/Y"]] typical]
+      lassign [$driver getAvgXY] ok driver_x driver_y
+      set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($units)}]
+      set stages [expr {int(ceil($distance / $feed_spacing)) + 1}]
+      set estimate [expr {$arrival + $stages * $feed_stage_ps}]
+      if {![llength $best] || abs($estimate - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $estimate $net $driver_x $driver_y $stages $arrival]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    set names {}
+    foreach entry $group {
+      lappend names [lindex $entry 5]
+    }
+    if {![llength $best]} {
+      lappend lines [format "  %s: no buffered clock path to feed from" [join $names ", "]]
+      continue
+    }
+    lassign $best estimate net driver_x driver_y stages arrival
+    set previous [feed_chain $net $driver_x $driver_y $centre_x $centre_y $stages close_feed_$group_index]
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    set worst 0.0
+    foreach entry $group {
+      set worst [expr {max($worst, [lindex $entry 3])}]
+    }
+    lappend lines [format "  %s: up to %.1f ps late; %d buffers from %s (%.1f ps at typical), %.1f ps estimated against the mean %.1f ps" \
+      [join $names ", "] $worst $stages [$net getName] $arrival $estimate $target]
+    incr group_index
+  }
+  global_connect
+  return $lines
+}
+
+# Clock buffers with a slow input. A copy of a leaf buffer that an earlier
+# round hung on its parent net at the centre of the leaf's farther sinks can
+# stand far from that net's driver: in signoff-15 one such copy stood 250 um
+# from it with 326.6 ps of slew at its input, over the kit's 320 ps at the
+# slow corner. A clock buffer over the slew target at its input at the slow
+# corner is fed instead by a chain from a buffer beside its net's driver,
+# with a buffer every 60 um at most.
+proc feed_slow_clock_buffers {} {
+  global block units feed_spacing slew_target
+  set lines {}
+  set index 0
+  foreach pin [get_pins -hierarchical */A] {
+    set iterm [db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_target} continue
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    lassign [$iterm getAvgXY] ok x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+    set stages [expr {int(ceil($distance / $feed_spacing))}]
+    if {$stages < 1} {
+      lappend lines [format "  %s %.1f ps, %.1f um from its driver: left" [$inst getName] $slew $distance]
+      continue
+    }
+    # The chain ends a stage short of the buffer, which its last wire reaches
+    set end_x [expr {$x - ($x - $driver_x) / double($stages + 1)}]
+    set end_y $y
+    set last [feed_chain $net $driver_x $driver_y $end_x $end_y $stages close_clock_feed_$index]
+    $iterm disconnect
+    $iterm connect $last
+    lappend lines [format "  %s %.1f ps, %.1f um from its driver: %d buffers" [$inst getName] $slew $distance $stages]
+    incr index
+  }
+  global_connect
+  return [linsert $lines 0 [format "clock buffers over %.1f ps at their input: %d" $slew_target [llength $lines]]]
+}
+
+# Delay cells bought for a late clock. A register whose clock comes earlier
+# keeps the delay cells in front of its data pins, which then cost setup
+# that hold no longer needs. At each endpoint under the setup trigger, the
+# delay cells that drive its pin alone come out one at a time, from the pin
+# back, while hold at the pin stays at the target. Only endpoints under 3 ps
+# take part, the floor that hold repair leaves to setup.
+proc trim_hold_cells {} {
+  global hold_target
+  set below 3.0
+  set endpoints {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max $below \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} continue
+      dict set endpoints [get_full_name $pin] $pin
+    }
+  }
+  set lines [list [format "setup endpoints under %.1f ps for delay cells to come out: %d" $below [dict size $endpoints]]]
+  dict for {name pin} $endpoints {
+    set iterm [db_pin $pin]
+    set setup_before [pin_slack $pin max]
+    set removed {}
+    while {1} {
+      set net [$iterm getNet]
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {![string match HB* [[$cell getMaster] getName]]} break
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1 || [llength [$net getBTerms]]} break
+      set input [[$cell findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $input
+      if {[pin_slack $pin min] < $hold_target} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+      lappend removed [[$cell getMaster] getName]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+    }
+    if {[llength $removed]} {
+      lappend lines [format "  %s: %s out, setup %.1f to %.1f ps, hold %.1f ps" $name [join $removed ", "] \
+        $setup_before [pin_slack $pin max] [pin_slack $pin min]]
+    }
+  }
+  return $lines
+}
+
 # Setup is sized where the worst slack is under the trigger, up to the margin
 set setup_trigger 2.0
 set setup_margin 3.0
@@ -842,17 +1134,31 @@ proc repair_setup {} {
 # An endpoint short of the hold target at any corner gets a delay cell beside
 # its pin, a larger one while the slow corner's setup at that pin allows,
 # and a second one only where the largest is not enough.
-proc hold_endpoints {hold_target} {
+# A path launched by a tile may be asked for tile_margin more: flat timing
+# across both levels read hold 1.6 ps short at FF on two tile-output paths
+# into the spine that the tile's Liberty view gave +2.0 ps or more
+# (signoff-15, runs/boldo_sce-signoff-6.rst). Each entry is {slack pin
+# target}.
+proc hold_endpoints {hold_target {tile_margin 0.0}} {
   global corners
   set found {}
   foreach corner $corners {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_target \
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$hold_target + $tile_margin}] \
         -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set slack [get_property $path slack]
+      set target $hold_target
+      if {$tile_margin > 0.0} {
+        set start [get_property $path startpoint]
+        if {![$start is_top_level_port] && [get_property [$start instance] ref_name] eq "boldo_tile"} {
+          set target [expr {$hold_target + $tile_margin}]
+        } elseif {$slack > $hold_target} {
+          continue
+        }
+      }
       set name [get_full_name $pin]
       if {![dict exists $found $name] || [lindex [dict get $found $name] 0] > $slack} {
-        dict set found $name [list $slack $pin]
+        dict set found $name [list $slack $pin $target]
       }
     }
   }
@@ -871,16 +1177,17 @@ proc pin_slack {pin side} {
 
 # Endpoints under select_below (by default the target itself) get delay
 # cells until they reach the target.
-proc repair_hold {round hold_target {select_below {}}} {
+proc repair_hold {round hold_target {select_below {}} {tile_margin 0.0}} {
   global hold_cells db units
   if {$select_below eq ""} {
     set select_below $hold_target
   }
-  set endpoints [hold_endpoints $select_below]
-  set lines [list [format "hold endpoints under %.1f ps: %d" $select_below [dict size $endpoints]]]
+  set endpoints [hold_endpoints $select_below $tile_margin]
+  set lines [list [format "hold endpoints under %.1f ps (%.1f ps more after a tile): %d" $select_below $tile_margin [dict size $endpoints]]]
   set index 0
   dict for {name entry} $endpoints {
-    lassign $entry slack pin
+    lassign $entry slack pin pin_target
+    set reach [expr {$pin_target + $hold_target - $select_below}]
     if {[$pin is_top_level_port]} {
       lappend lines [format "  %s %.1f ps, an output port, left" $name $slack]
       continue
@@ -892,7 +1199,7 @@ proc repair_hold {round hold_target {select_below {}}} {
     set setup [pin_slack $pin max]
     # Setup at the pin may not fall below 3 ps, or below what it was
     set floor [expr {min(3.0, $setup)}]
-    for {set count 0} {$count < 3 && $hold < $hold_target} {incr count} {
+    for {set count 0} {$count < 3 && $hold < $reach} {incr count} {
       set original [$iterm getNet]
       insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -location [list [micron $x] [micron $y]] \
         -buffer_name close_hold_${round}_$index -net_name close_hold_net_${round}_$index
@@ -913,7 +1220,7 @@ proc repair_hold {round hold_target {select_below {}}} {
         set chosen $cell
         set hold $trial_hold
         set setup $trial_setup
-        if {$hold >= $hold_target} break
+        if {$hold >= $reach} break
       }
       if {$chosen eq ""} {
         # Even the smallest cell costs too much setup: the cell comes out
@@ -1110,19 +1417,22 @@ set report_lines [list "level                $level" [slack_line "$step, extract
 if {$step eq "fix"} {
   set setup_trigger 8.0
   set setup_margin 8.0
+  set split_feed 1
   set before [slack_line "fix, before"]
   snapshot
   global_route -start_incremental
   set lines {}
   if {[catch {
     lappend lines {*}[near_leaf_port_registers]
+    lappend lines {*}[feed_late_port_registers]
     lappend lines {*}[split_slow_leaves]
+    lappend lines {*}[feed_slow_clock_buffers]
     lappend lines {*}[repair_data_slew_full]
   } message]} {
     error "close: fix step stopped: $::errorInfo"
   }
   lappend lines {*}[repair_setup]
-  lappend lines {*}[repair_hold fix $hold_target]
+  lappend lines {*}[repair_hold fix $hold_target {} $tile_hold_margin]
   foreach line $lines {
     puts "close: $line"
   }
@@ -1134,6 +1444,36 @@ if {$step eq "fix"} {
   } else {
     global_route -end_incremental
     lappend report_lines "fix: nothing to change"
+  }
+  set max_rounds 0
+}
+# The trim step, a session of its own on the fix step's wires: the registers
+# whose clock now comes earlier shed the delay cells that setup can no
+# longer pay for, and hold and setup are mended where the new clock wires
+# moved them. It is a session of its own because the detailed router, once
+# run, keeps the cells that it has read: a cell removed after it in the same
+# session stopped the next route with a crash in pin access.
+if {$step eq "trim"} {
+  set setup_trigger 8.0
+  set setup_margin 8.0
+  set before [slack_line "trim, before"]
+  snapshot
+  global_route -start_incremental
+  set lines {}
+  lappend lines {*}[trim_hold_cells]
+  lappend lines {*}[repair_setup]
+  lappend lines {*}[repair_hold trim $hold_target {} $tile_hold_margin]
+  foreach line $lines {
+    puts "close: $line"
+  }
+  lappend report_lines {*}$lines
+  if {[llength [changed_nets]]} {
+    set routed [route_changes trim]
+    puts "close: $routed"
+    lappend report_lines $routed $before [slack_line "trim, after"]
+  } else {
+    global_route -end_incremental
+    lappend report_lines "trim: nothing to change"
   }
   set max_rounds 0
 }
