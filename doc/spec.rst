@@ -1038,7 +1038,7 @@ The top is synthesized by ORFS and then built by our own OpenROAD stages
      - shift then functional repair on the route's extracted wires, clock
        buffers upsized, the nets that either changed routed again
    * - closing ECO
-     - 7_2_close_func, 7_2_close
+     - 7_2_close_func, 7_2_close_fix, 7_2_close_trim, 7_2_close
      - on the ECO's extracted wires, at the pins that miss: setup by sizing
        alone, a delay cell beside each load pin short of hold, the next size
        for a driver whose loads miss slew, late port registers given a copy
@@ -1046,9 +1046,16 @@ The top is synthesized by ORFS and then built by our own OpenROAD stages
        slow clock leaves split by a copy of their buffer, hold cells taken
        off input port trunks where setup misses through them; only the
        changed nets routed again and every net extracted, a second round
-       only where sign-off's limits are still missed; then, in a session
-       with the shift mode's constraints, a delay cell at each load pin that
-       misses the shift mode's hold
+       only where sign-off's limits are still missed. A fix step then moves
+       far port registers to near leaves, gives late port registers that no
+       near leaf takes a leaf of their own fed by a buffer chain from an
+       earlier tree net, feeds slow clock buffer inputs by chains, sizes
+       slow data nets and setup, and asks 6 ps more hold on paths launched
+       by a tile; a trim step, on the fix step's wires, takes out the delay
+       cells that now cost setup, and mends setup and hold again
+       (runs/boldo_sce-close-6.rst). Last, in a session with the shift
+       mode's constraints, a delay cell at each load pin that misses the
+       shift mode's hold
    * - finishing, views
      - final, views
      - fill, GDS with the tile's layout, netlist, SPEF, LEF and Liberty
