@@ -175,7 +175,7 @@ reaches each pin from outside on the pin's own layer.
    * - Pad
      - free, for the chip's bumps
 
-The top's LEF of run close-3 obstructs M1 to M9, as the read-back reports,
+The top's LEF of run close-6 obstructs M1 to M9, as the read-back reports,
 together with the threshold-voltage implant layers of the cells, which
 carry no routing. Its pins are on M4 and M5, and the supply pins on M9.
 The tile's LEF obstructs M1 to M6.
@@ -197,7 +197,7 @@ Clocks
      - south, x 323.964
      - 943 ps
      - 10 ns
-     - 192.4 to 642.7 ps at SS, 127.7 to 452.9 ps at FF
+     - 192.6 to 620.0 ps at SS, 127.9 to 396.7 ps at FF
    * - ``reg_clk``
      - west, y 60.636
      - 4.0 ns
@@ -206,10 +206,11 @@ Clocks
 
 Each Liberty view gives a clock's insertion as the early and late clock
 tree path of its pin, and the read-back prints both at each corner. The
-table gives them for the views of run close-3 (commit 4734daf), read back
+table gives them for the views of run close-6 (commit 3f854df), read back
 by ``make handoff-readback``. The mean ``clk`` arrival at the top's 869 port
-registers was 467.3 ps at SS, 349.5 ps at TT and 284.4 ps at FF, measured by
-the closing stage of that run before its edits. The chip's tree should bring ``clk``
+registers was 475.4 ps at SS, 353.2 ps at TT and 285.5 ps at FF, as
+sign-off's clocks check gave it in run signoff-16, with every port register
+within 37.5 ps of it. The chip's tree should bring ``clk``
 to the pin earlier, by that insertion, than to its own registers that talk to
 the block, so that both sides of each port see the same edge.
 
@@ -446,23 +447,17 @@ The beat formats and the pass order are in the specification. In short:
 Open items
 ==========
 
-* The top is not signed off (run signoff-15, commit 78cf2f1). Setup
-  (+4.3 ps at SS), hold (+2.0 ps at FF in both modes) and static IR drop
-  (``VSS`` 1.88%, ``VDD`` 1.35% against its 2.2% share, with the bump feed
-  described above) pass. Its clock checks stay open: port skew 93.0 ps
-  against 47.2 ps at the scan head registers beside the east scan pins,
-  which arrive 80 to 93 ps after the port registers' mean, and 87.3 ps of
-  clock slew at one of them; the electrical check has one clock buffer
-  input at 326.6 ps against 320 ps on the same branch. The flat timing
-  check finds hold 1.6 ps short at FF on one tile-output path into the
-  spine (``u_spine/wing_data[10]``) that the tile's Liberty view reads as
-  met. All stand in the sign-off pending list with their figures. For the
-  chip, the ``scan_in`` ports of those registers need up to 93 ps more
-  hold margin than the port budgets above give.
-* The views in the hand-off are those of run close-5, read back by
-  ``make handoff-readback``: the outline, the 891 pins and their edges agree
-  with the floorplan above. They are the best routed views, not signed-off
-  ones. The clock insertion figures above are from close-3's views.
+* Both levels give SIGNOFF PASS in run signoff-16 (commit 3f854df), with
+  an empty pending list: setup +8.0 ps at SS and hold +3.1 ps at FF in both
+  modes at the top, static IR drop 1.88% on ``VSS`` and 1.35% on ``VDD``
+  against its 2.2% share with the bump feed described above, and the flat
+  timing check across both levels passing (hold +2.4 ps at FF, setup
+  +6.8 ps at SS). The build that gave it was not made from an empty build
+  folder, and a rebuild from a clean checkout at another path stopped in
+  the timing ECO stage (see the README): no release is tagged.
+* The views in the hand-off are those of run close-6, the databases of
+  signoff-16, read back by ``make handoff-readback``: the outline, the 891
+  pins and their edges agree with the floorplan above.
 * The memories' Liberty views are typical-only, and their cells are empty in
   the GDS. Chip-level DRC and LVS must take them as the kit's black boxes.
 * The Liberty views carry no supply pin attributes, and list ``VDD`` and

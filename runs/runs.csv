@@ -88,3 +88,4 @@ close-5,2026-12-22,0b9989a,boldo_sce,closing ECO,7.7,,0.1,0,0,8802.0,6e6efbf3b15
 signoff-15,2026-12-22,78cf2f1,boldo_sce,sign-off,4.3,0.0,2.0,0,0,8681.2,cfc7b18f268cc285,"make signoff THREADS=14 on close-5: tile SIGNOFF PASS; top SIGNOFF FAIL, 28 passed: setup +4.3 ps SS and hold +2.0 ps FF in both modes, ir and record pass; slack failed only on its now empty pending row (removed); clocks open (port skew 93.0 ps at the east scan head registers, 1 clock pin at 87.3 ps), electrical open (1 pin, 326.6 ps) (runs/boldo_sce-signoff-6.rst)"
 eco-6,2026-12-23,bd4f79e,boldo_sce,timing ECO,,,,,,,,"rebuild from a clean clone at another path, empty build folder, make top-eco: tile and top equal by checksum up to placement; cloning gave the same design in another creation order (6c6a63d7), tree d9b56a4d, groute 4c6a3b0b, route -73.8 ps SS; the ECO's shift session inserted 552 repeaters on estimated wires and stopped with DPL-0036 on 89 of them (runs/build-repeat-3.rst)"
 close-6,2026-12-23,c14b257,boldo_sce,closing ECO,8.5,,3.1,0,0,8812.3,5091b1d3c71c6c5a,"on close-4's functional database (a302035f, repeated by make): fix step b65b8cfd gives 4 groups of late port registers (the scan head registers among them) leaves of their own fed by 3 to 6 buffers from earlier tree nets, feeds wire13378_split by 5 buffers, 173 nets routed again; trim step 75dcc91a takes 3 delay cells out and mends 63 hold endpoints, 146 nets; shift session: nothing; port registers within -30.8..+33.1 ps of their mean, no clock pin over 55 ps at TT (runs/boldo_sce-close-6.rst)"
+signoff-16,2026-12-23,3f854df,boldo_sce,sign-off,8.0,0.0,3.1,0,0,8691.2,a03f0858e529fec8,"make top-final then make signoff THREADS=14 on signoff-15's build, the closing stage run again in full (checksums equal to close-6's trial): tile SIGNOFF PASS (28); top SIGNOFF PASS (31): setup +8.0 ps SS, hold +3.1 ps FF both modes, port registers within 37.5 ps of their mean, clock pin slew 53.2 ps at TT, ir VSS 1.88%; every own check passes, flat timing hold +2.4 ps FF; pending list empty; not from an empty build folder (runs/boldo_sce-signoff-7.rst)"

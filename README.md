@@ -10,54 +10,53 @@ offsets, and returns 64 requantized output points. It is built as two levels:
 result collection. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![boldo_sce routed and closed in its 52% outline, 648.0 x 129.6 um (close-5)](runs/boldo_sce-final.png)
+![boldo_sce routed and closed in its 52% outline, 648.0 x 129.6 um (close-6)](runs/boldo_sce-final.png)
 
-**Status: not signed off.** `boldo_tile` signs off (SIGNOFF PASS, 28
-checks, `signoff` 1.6d, signoff-12, and again in signoff-15). `boldo_sce`
-does not. Its last `make signoff` (signoff-15, commit 78cf2f1,
-runs/boldo_sce-signoff-6.rst) ran on the top in the specification's 52%
-outline, 648.0 x 129.6 um, which meets the outline goal, after its timing
-ECO (eco-5) and closing stage (close-5). It gave SIGNOFF FAIL with 28 checks
-passing. Setup (+4.3 ps at SS) and hold (+2.0 ps at FF, both modes) pass,
-and static IR drop passes (VSS 1.88%, VDD 1.35% against 2.2%, with the bump
-pads modelled as joining the M9 straps along their length,
-runs/boldo_sce-ir-1.rst). Our own scripts pass on the final netlists except
-flat timing, which finds hold 1.6 ps short at FF on one tile-output path
-that the tile's Liberty view reads as met. The slack check failed only on its pending row,
-which had nothing left under it and is removed. Open: clocks (port skew
-93.0 ps against 47.2 ps at the east scan head registers, and one clock pin
-at 87.3 ps of slew) and electrical (one clock buffer input at 326.6 ps
-against 320 ps, on the same branch). The global route stage still hands its
-route on unrepaired (runs/boldo_sce-groute-7.rst). This build was not made
-from an empty build folder: placement to the ECO were carried over from the
-build of signoff-13, whose databases matched the recorded checksums, and
-the closing stage's functional rounds were not run again for its fix step
-(runs/boldo_sce-close-5.rst). A whole rebuild repeated placement, global and
-detailed routing by checksum (runs/build-repeat-2.rst). All open items are listed in
-[signoff/pending](signoff/pending). The RTL was frozen at commit 9348382
-and has changed once since, for the scan head registers (see the
-specification's RTL freeze section).
+**Status: both levels give SIGNOFF PASS, from a build that was not made
+from an empty folder; no release.** One `make signoff` (signoff-16,
+commit 3f854df, `signoff` 1.6d, runs/boldo_sce-signoff-7.rst) gave SIGNOFF
+PASS for `boldo_tile` (28 checks) and for `boldo_sce` (31 checks), and
+every own check on the final netlists passed. The top stands in the
+specification's 52% outline, 648.0 x 129.6 um, after its timing ECO
+(eco-5) and closing stage (close-6): setup +8.0 ps at SS, hold +3.1 ps at
+FF in both modes, port registers within 37.5 ps of their mean clock arrival
+against 47.2 ps, clock pin slew at most 53.2 ps at TT against 60 ps, static
+IR drop 1.88% on VSS against 2.2% (with the bump pads modelled as joining
+the M9 straps along their length, runs/boldo_sce-ir-1.rst). The pending
+list is empty. What is not met: that build was not made from an empty
+build folder. Its stages up to the ECO were carried from the build of
+signoff-13 in the same checkout, matched by checksum, and the closing
+stage ran again in full under make. A rebuild from a clean clone at another
+path, into an empty folder, gave the same databases up to placement, then
+the same design from register cloning in another creation order, and
+stopped in the ECO stage on 89 repeaters that could not be legalized
+(runs/build-repeat-3.rst). A whole rebuild at the working checkout's path
+had repeated placement, global and detailed routing by checksum
+(runs/build-repeat-2.rst). The global route stage still hands its route on
+unrepaired (runs/boldo_sce-groute-7.rst). Nothing is tagged as a release.
+The RTL was frozen at commit 9348382 and has changed once since, for the
+scan head registers (see the specification's RTL freeze section).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile: +6.1 ps setup, +6.4 ps hold; top: +4.3 ps setup at SS, +2.0 ps hold at FF (both modes) | signoff-12, 3812096; signoff-15, 78cf2f1 |
+| core clock, every mode and corner | 943 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | tile: +6.1 ps setup, +6.4 ps hold; top: +8.0 ps setup at SS, +3.1 ps hold at FF (both modes) | signoff-12, 3812096; signoff-16, 3f854df |
 | dense output tile | at most 13,824 issue cycles | 13,824 | bench `test=workload` on RTL, 486d289 |
 | pass changeover | stated in the specification | 271 cycles (pass period 14,095) | bench `test=workload`, 486d289 |
-| feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py on the final netlists of signoff-15, 78cf2f1 |
+| feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py on the final netlists of signoff-16, 3f854df |
 | tile cells (planned 24,000) | sign-off size | 23,250 synthesized, 26,192 final | runs/synthesis-1.rst, signoff-12 |
-| top cells (planned 17,000) | sign-off size: 1.5 x 34,000 logic cells | 56,196 synthesized, 49,239 logic cells | signoff-15, 78cf2f1 |
+| top cells (planned 17,000) | sign-off size: 1.5 x 34,000 logic cells | 56,196 synthesized, 49,239 logic cells | signoff-16, 3f854df |
 | utilization | tile 58%, top 52% at the start | tile 58.0%; top 52.3% after placement in its 52% outline | flow reports: place-10, 3812096; place-7, 937c9f8 |
-| outline | 5:1, one tile outline; die at most 84,000 um2 (top), 6,120 um2 (tile) | top 648.0 x 129.6 um (83,981 um2); tile 115.56 x 52.92 um (6,115 um2) | signoff-15, 78cf2f1; signoff-12 |
-| layers | tile M6, top M7, power M8 and M9 | nothing above M6 in the tile, above M7 in the top (sign-off routing) | signoff-12; signoff-15, 78cf2f1 |
-| static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top VSS 1.88%, VDD 1.35% at 187.7 mW, fed along each bump pad (2.72% on VSS fed at the pads' centre lines, signoff-13) | signoff-12; signoff-15, 78cf2f1 (ir-1 gave the same on signoff-13's database) |
-| SLVT share | at most 35% per level | tile 24.9%, top 10.0% (final netlists) | scripts/vt_share.py, signoff-15, 78cf2f1 |
-| bench, coverage, mutants, gate-level runs | sign-off function checks | PASS at both levels | signoff-12; signoff-15, 78cf2f1 |
-| broadcast, issue, skip fanout | at most 24 loads after routing | at most 24 on the final top (2,290 flops) | scripts/fanout.tcl, signoff-15, 78cf2f1 |
-| scan shift through every chain | own check | both chains of the tile and all 17 of the top shift cleanly on the final netlists | scripts/scan_shift.sh, signoff-15, 78cf2f1 |
-| flat timing across both levels | own check | fails at one place: hold -1.6 ps at FF at 2 endpoints into the spine's wing_data register from the tiles' out_data, which the tile's Liberty view reads as met; setup +4.2 ps at SS | scripts/flat_timing.sh, signoff-15, 78cf2f1 |
-| no output unknown after reset, as the specification's reset table gives | own check | passes on the RTL and on the final netlists | scripts/four_state.sh, signoff-15, 78cf2f1 |
+| outline | 5:1, one tile outline; die at most 84,000 um2 (top), 6,120 um2 (tile) | top 648.0 x 129.6 um (83,981 um2); tile 115.56 x 52.92 um (6,115 um2) | signoff-16, 3f854df; signoff-12 |
+| layers | tile M6, top M7, power M8 and M9 | nothing above M6 in the tile, above M7 in the top (sign-off routing) | signoff-12; signoff-16, 3f854df |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top VSS 1.88%, VDD 1.35% at 187.9 mW, fed along each bump pad (2.72% on VSS fed at the pads' centre lines, signoff-13) | signoff-12; signoff-16, 3f854df (ir-1 gave the same on signoff-13's database) |
+| SLVT share | at most 35% per level | tile 24.9%, top 10.0% (final netlists) | scripts/vt_share.py, signoff-16, 3f854df |
+| bench, coverage, mutants, gate-level runs | sign-off function checks | PASS at both levels | signoff-12; signoff-16, 3f854df |
+| broadcast, issue, skip fanout | at most 24 loads after routing | at most 24 on the final top (2,290 flops) | scripts/fanout.tcl, signoff-16, 3f854df |
+| scan shift through every chain | own check | both chains of the tile and all 17 of the top shift cleanly on the final netlists | scripts/scan_shift.sh, signoff-16, 3f854df |
+| flat timing across both levels | own check | passes: hold +2.4 ps at FF, setup +6.8 ps at SS, both modes | scripts/flat_timing.sh, signoff-16, 3f854df |
+| no output unknown after reset, as the specification's reset table gives | own check | passes on the RTL and on the final netlists | scripts/four_state.sh, signoff-16, 3f854df |
 
 Figures that rest on the fakeram Liberty views, which are typical-only, are
 estimates.
