@@ -80,9 +80,9 @@ runs our own checks (each also on a bad input, the scan shift check on
 eleven small netlists), runs `signoff` on the bench
 with its coverage and mutants, takes the tile through placement, runs
 `signoff --early` on both levels and holds the placed tile to its floorplan
-and scan targets. A trial of commit e58dbbd in a fresh clone, with an empty
-HOME, passed in 17.5 minutes at 8 threads, with flow runs of the top
-beside it.
+and scan targets. A trial of commit d5dc1c6 in a fresh clone, with an empty
+HOME, passed in 13.1 minutes at 8 threads, with the closing stage of the
+top running beside it.
 
 Other targets:
 
