@@ -86,3 +86,10 @@ manifests name commit 3f854df with a clean tree, and the twelve read-back
 sessions (three corners each in OpenROAD and OpenSTA, both levels) passed,
 with 891 pins at the top. The clock insertion that the top's views give is
 192.6 to 620.0 ps at SS and 127.9 to 396.7 ps at FF for ``clk``.
+
+With nothing pending, ``signoff run signoff/boldo_tile.toml --release`` and
+``signoff run signoff/boldo_sce.toml --release`` (14 cores, each with its
+own output folder) ran on the same databases at commit 0914770. Both gave
+SIGNOFF PASS under the release bars: the tile with 28 checks, the top with
+31. No release is tagged, since neither that run nor ``make handoff`` was
+made from a clean checkout into an empty build folder.

@@ -23,7 +23,8 @@ FF in both modes, port registers within 37.5 ps of their mean clock arrival
 against 47.2 ps, clock pin slew at most 53.2 ps at TT against 60 ps, static
 IR drop 1.88% on VSS against 2.2% (with the bump pads modelled as joining
 the M9 straps along their length, runs/boldo_sce-ir-1.rst). The pending
-list is empty. What is not met: that build was not made from an empty
+list is empty, and `signoff run --release` passed on both levels on the
+same databases. What is not met: that build was not made from an empty
 build folder. Its stages up to the ECO were carried from the build of
 signoff-13 in the same checkout, matched by checksum, and the closing
 stage ran again in full under make. A rebuild from a clean clone at another
