@@ -78,3 +78,16 @@ over the tiles, where no row is free. The ECO stage does not guard
 against it. Neither cause was mended in this session, so a build from an
 empty folder at another path than the working checkout does not reach
 the closing stage.
+
+A second rebuild, this time at the working checkout's own path, into
+another empty build folder, at commit dbe6fe3 (``make signoff``, started
+after signoff-16), gave the tile's stages and the top's up to placement
+equal by checksum again, and the tile SIGNOFF PASS with 28 checks. Its
+cloning database came out as 6bc77476, unlike both earlier ones. So the
+cloning stage does not repeat even at the same path. That weakens the
+reading above: the path is not the whole cause, and whatever else sets
+the heap's layout (the environment that make passes on, for one) may move
+it too. The handle sort in clone.tcl is still the one place in that
+stage where we know that the order follows memory addresses. This rebuild
+was still running when this record was written, and its later stages are
+not recorded here.

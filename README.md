@@ -33,7 +33,8 @@ the same design from register cloning in another creation order, and
 stopped in the ECO stage on 89 repeaters that could not be legalized
 (runs/build-repeat-3.rst). A whole rebuild at the working checkout's path
 had repeated placement, global and detailed routing by checksum
-(runs/build-repeat-2.rst). The global route stage still hands its route on
+(runs/build-repeat-2.rst), but a second one, made after signoff-16, gave
+another cloning database again: the cloning stage does not repeat. The global route stage still hands its route on
 unrepaired (runs/boldo_sce-groute-7.rst). Nothing is tagged as a release.
 The RTL was frozen at commit 9348382 and has changed once since, for the
 scan head registers (see the specification's RTL freeze section).
