@@ -219,6 +219,20 @@ proc stitch_chain {source flops output} {
   [$buffer findITerm A] connect $net
 }
 
+# Database objects without repeats, in the order of their names. A handle's
+# text carries a memory address, which changes from one session to the next,
+# so a list sorted by handle put cells and nets in another order each time:
+# cells destroyed in another order free their slots in another order, new
+# cells take them over, and every later stage saw the same design in another
+# creation order (runs/build-repeat-3.rst).
+proc by_name {objects} {
+  set named [dict create]
+  foreach object $objects {
+    dict set named [$object getName] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # Instances of one master in index order (feature\[3\].u_bank/u_ram is bank 3)
 proc instances_of {master_name} {
   set names {}

@@ -57,7 +57,8 @@ endef
 # Content stamps
 # A stage depends on a stamp that holds the hash of its committed inputs and
 # is rewritten only when that hash changes, so a checkout laid anew, with new
-# dates and the same content, redoes no stage.
+# dates and the same content, redoes no stage. Every stage script sources
+# flow/common.tcl, so its content goes into every stamp.
 .PHONY: FORCE
 FORCE:
 
@@ -66,7 +67,7 @@ STAMPS := $(BUILD)/stamps
 define stamp_rule
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $(STAMPS)
-	@$(BOLDO_ROOT)/scripts/content_stamp.sh $$@ $(2)
+	@$(BOLDO_ROOT)/scripts/content_stamp.sh $$@ $(BOLDO_ROOT)/flow/common.tcl $(2)
 endef
 
 .PHONY: tile-synth tile-synth-columns2 tile-floorplan tile-scan tile-pdn tile-place tile-abstract

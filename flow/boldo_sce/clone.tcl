@@ -266,7 +266,7 @@ foreach flop $registers {
   foreach item $loads {
     [lindex $item 0] disconnect
   }
-  set tree [lsort -unique $tree]
+  set tree [by_name $tree]
   set tree_nets [lmap inst $tree {[output_of $inst] getNet}]
   foreach inst $tree {
     odb::dbInst_destroy $inst

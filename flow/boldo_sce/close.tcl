@@ -1307,7 +1307,7 @@ proc stopped_nets {text} {
     }
     lappend nets $net
   }
-  return [lsort -unique $nets]
+  return [by_name $nets]
 }
 
 # Detailed routing of the nets without wires. Where it stops on the pins or

@@ -170,7 +170,7 @@ proc neighbour_registers {tile} {
             }
           }
         }
-        set nets [lsort -unique $next]
+        set nets [by_name $next]
       }
     }
   }

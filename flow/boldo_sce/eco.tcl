@@ -119,8 +119,18 @@ proc legalize_changes {{displacement {}}} {
   }
   if {[llength $displacement]} {
     detailed_placement -max_displacement $displacement
-  } else {
-    detailed_placement
+  } elseif {[catch {detailed_placement} message]} {
+    # A repeater that repair_design put over a tile, where the legalizer's
+    # reach finds no row, stops it here too: on a clean rebuild the hold
+    # repair's legalization stopped so on 89 of them (DPL-0036,
+    # runs/build-repeat-3.rst). They go to the nearest free sites within
+    # 150 um, as in repair_design_legalized below.
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "eco: legalization stopped ($message), legalized again within 150 um"
+    incr ::stranded
+    detailed_placement -max_displacement {150 150}
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
