@@ -1318,6 +1318,10 @@ proc stopped_nets {text} {
 proc route_unrouted {drc} {
   global build output
   set added {}
+  # A stopped route keeps the wires that it had laid, violations and all,
+  # and the next route takes them as given (runs/boldo_sce-eco-7.rst): the
+  # nets that were to be routed lose their wires again too.
+  set pending [unrouted_nets]
   for {set routes 1} {1} {incr routes} {
     file delete $drc
     set log [file readlink /proc/self/fd/1]
@@ -1342,7 +1346,14 @@ proc route_unrouted {drc} {
       write_db $build/$output.failed.odb
       error "close: detailed routing stopped ($message) in route $routes, with [llength $nets] nets named that still had wires"
     }
-    puts "close: detailed routing stopped ($message), [llength $nets] nets named there lose their wires too"
+    set again 0
+    foreach net $pending {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr again
+      }
+    }
+    puts "close: detailed routing stopped ($message), [llength $nets] nets named there lose their wires too, and the $again nets that the stopped route had laid"
     lappend added {*}$nets
   }
 }

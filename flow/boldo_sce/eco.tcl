@@ -388,13 +388,19 @@ proc stopped_nets {text} {
     }
     lappend nets $net
   }
-  return [lsort -unique $nets]
+  return [by_name $nets]
 }
 
 # Detailed routing of the nets without wires
 # Where it stops on the pins or nets above, those nets lose their wires too
 # and the route runs again, at most three times. The names are read from the
 # stage log, since the router prints a broken net's name outside its logger.
+# A stopped route keeps the wires that it had laid, violations and all, and
+# the next route takes them as given: on a clean rebuild 11,672 violations
+# from a route stopped by DRT-1231 stood through 25 iterations of the next
+# (runs/boldo_sce-eco-7.rst). So every net that was to be routed loses its
+# wires again too.
+set pending [unrouted_nets]
 set threads [ord::thread_count]
 set_thread_count $::env(BOLDO_ROUTE_THREADS)
 set start [clock seconds]
@@ -423,7 +429,14 @@ while {$unrouted} {
     write_db $build/7_1_eco.failed.odb
     error "eco: detailed routing stopped ($message) in route $routes, with [llength $nets] nets named that still had wires"
   }
-  puts "eco: detailed routing stopped ($message), [llength $nets] nets named there lose their wires too"
+  set again 0
+  foreach net $pending {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+  }
+  puts "eco: detailed routing stopped ($message), [llength $nets] nets named there lose their wires too, and the $again nets that the stopped route had laid"
   lappend named {*}$nets
 }
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
