@@ -1,0 +1,39 @@
+eco-7: the timing ECO of a clean rebuild, stopped by kept violations
+====================================================================
+
+``make signoff THREADS=14`` in a clean clone of commit 0719e23, at another
+path than the working checkout, into an empty build folder. The tile and
+the top up to placement came out equal by checksum to signoff-16's build;
+from cloning on (d1b6bc28) the stages are new, since cloning now orders
+cells by name (runs/build-repeat-4.rst). A trial of the same stages from
+signoff-16's placed top, run outside make at the same thread counts in
+another folder, gave the same sums through detailed routing: cloning
+d1b6bc28, tree eff3ab50 and 0d77953c, global route 612e7fc2, detailed
+route bc5fb456.
+
+Detailed route (7_route): slow setup -82.7 ps, hold -0.8 ps, fast hold
+-4.6 ps on extracted wires, 0 violations, 20.6 minutes on 14 threads.
+
+The ECO's shift session added 537 cells and resized 56 (repair_design
+found 313 slew violations on global-route estimates with the scan mode's
+case analysis lifted, and inserted 486 buffers in 286 nets; 51 hold
+buffers), and its legalization stopped once (DPL-0036) and went on within
+150 um. The functional session then upsized 13 clock buffers, repaired
+setup at 80 endpoints and hold at 48, and left 1,236 nets without wires.
+
+Its detailed route stopped at 90% of the first iteration on two pins
+without access (DRT-1231), with 11,672 violations counted so far. The
+stage took the wires off the two nets named and routed again. That route
+started from 11,672 violations and ended, after 25 iterations, at 11,672:
+the wires laid by the stopped route stayed in the database and the next
+route took them as given. The stage stopped on the violations, as it
+should (``eco: 11672 violations remain after detailed routing``).
+Violation types: 6,235 shorts, 4,555 end-of-line spacing, 736 metal
+spacing, 146 cut shorts, spread over the spine band and the centre
+column (x 100 to 550 um), M2 to M7.
+
+The fix (commit c658160): when a route stops on DRT-1231 or DRT-0206, every
+net that the route was to lay loses its wires again too, not only the
+nets named, in the ECO stage and in the closing stage's rounds alike.
+The rebuild went on from its routed database with that commit; its result
+is in runs/boldo_sce-signoff-8.rst.
