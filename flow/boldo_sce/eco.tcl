@@ -13,6 +13,7 @@ foreach liberty $::env(BOLDO_LIBS) {
 foreach liberty $::env(BOLDO_FAST_LIBS) {
   read_liberty -corner fast $liberty
 }
+set slow_libs $::env(BOLDO_LIBS)
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
@@ -392,26 +393,46 @@ proc stopped_nets {text} {
 }
 
 # Detailed routing of the nets without wires
-# Where it stops on the pins or nets above, those nets lose their wires too
-# and the route runs again, at most three times. The names are read from the
-# stage log, since the router prints a broken net's name outside its logger.
-# A stopped route keeps the wires that it had laid, violations and all, and
-# the next route takes them as given: on a clean rebuild 11,672 violations
-# from a route stopped by DRT-1231 stood through 25 iterations of the next
-# (runs/boldo_sce-eco-7.rst). So every net that was to be routed loses its
-# wires again too.
-set pending [unrouted_nets]
+# Where it stops on the pins or nets above (DRT-1231, DRT-0206), those nets
+# must lose their wires too. A second detailed_route in the same session
+# does not start afresh: the router keeps the stopped route's state, and on
+# a clean rebuild the 11,672 violations that a route stopped by DRT-1231 had
+# counted stood through 25 iterations of the next (runs/boldo_sce-eco-7.rst),
+# though none of its wires had reached the database. So the session writes
+# the names of the nets named to a file and runs the whole functional step
+# again as a new process, which takes their wires off before its first
+# route, at most three times. The names are read from the stage log, since
+# the router prints a broken net's name outside its logger.
+set stopped_file $build/7_1_eco.stopped_nets
+set attempt [expr {[info exists ::env(BOLDO_ECO_ATTEMPT)] ? $::env(BOLDO_ECO_ATTEMPT) : 1}]
+set named {}
+if {$attempt > 1} {
+  set file [open $stopped_file]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $stopped_file names a net that is not in the design: $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend named $net
+  }
+  set unrouted [llength [unrouted_nets]]
+  puts "eco: attempt $attempt, [llength $named] nets named by earlier routes lose their wires, $unrouted nets without wires"
+} else {
+  file delete $stopped_file
+}
 set threads [ord::thread_count]
 set_thread_count $::env(BOLDO_ROUTE_THREADS)
 set start [clock seconds]
-set routes 0
-set named {}
-while {$unrouted} {
-  incr routes
-  file delete $reports/eco.drc.rpt
-  set log [file readlink /proc/self/fd/1]
-  set offset [expr {[file isfile $log] ? [file size $log] : 0}]
-  if {![catch {detailed_route -output_drc $reports/eco.drc.rpt -verbose 1} message]} break
+set routes $attempt
+file delete $reports/eco.drc.rpt
+set log [file readlink /proc/self/fd/1]
+set offset [expr {[file isfile $log] ? [file size $log] : 0}]
+if {$unrouted && [catch {detailed_route -output_drc $reports/eco.drc.rpt -verbose 1} message]} {
   set nets {}
   if {[regexp {DRT-(1231|0206)} $message] && [file isfile $log]} {
     set file [open $log]
@@ -419,25 +440,28 @@ while {$unrouted} {
     set text [read $file]
     close $file
     foreach net [stopped_nets $text] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$net ni $named} {
         lappend nets $net
       }
     }
   }
-  if {![llength $nets] || $routes > 3} {
+  if {![llength $nets] || $attempt >= 3} {
     write_db $build/7_1_eco.failed.odb
-    error "eco: detailed routing stopped ($message) in route $routes, with [llength $nets] nets named that still had wires"
+    error "eco: detailed routing stopped ($message) in attempt $attempt, with [llength $nets] nets named that earlier attempts had not named"
   }
-  set again 0
-  foreach net $pending {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr again
-    }
+  set names [lsort [lmap net [concat $named $nets] {$net getName}]]
+  set file [open $stopped_file w]
+  puts $file [join $names \n]
+  close $file
+  puts "eco: detailed routing stopped ($message), [llength $nets] nets named there; the functional step runs again with [llength $names] named nets"
+  set ::env(BOLDO_ECO_ATTEMPT) [expr {$attempt + 1}]
+  set ::env(BOLDO_LIBS) $slow_libs
+  set status [catch {exec setarch [exec uname -m] -R openroad -no_init -no_splash -threads $threads \
+    -exit $::env(BOLDO_ROOT)/flow/boldo_sce/eco.tcl >@ stdout 2>@ stderr} child]
+  if {$status} {
+    error "eco: attempt [expr {$attempt + 1}] failed: $child"
   }
-  puts "eco: detailed routing stopped ($message), [llength $nets] nets named there lose their wires too, and the $again nets that the stopped route had laid"
-  lappend named {*}$nets
+  exit 0
 }
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
 set_thread_count $threads
