@@ -23,17 +23,27 @@ setup at 80 endpoints and hold at 48, and left 1,236 nets without wires.
 
 Its detailed route stopped at 90% of the first iteration on two pins
 without access (DRT-1231), with 11,672 violations counted so far. The
-stage took the wires off the two nets named and routed again. That route
-started from 11,672 violations and ended, after 25 iterations, at 11,672:
-the wires laid by the stopped route stayed in the database and the next
-route took them as given. The stage stopped on the violations, as it
-should (``eco: 11672 violations remain after detailed routing``).
-Violation types: 6,235 shorts, 4,555 end-of-line spacing, 736 metal
-spacing, 146 cut shorts, spread over the spine band and the centre
-column (x 100 to 550 um), M2 to M7.
+stage took the wires off the two nets named and routed again in the same
+session. That route started from 11,672 violations and ended, after 25
+iterations, at 11,672, and the stage stopped on them, as it should
+(``eco: 11672 violations remain after detailed routing``). Violation
+types: 6,235 shorts, 4,555 end-of-line spacing, 736 metal spacing, 146 cut
+shorts, spread over the spine band and the centre column (x 100 to
+550 um), M2 to M7.
 
-The fix (commit c658160): when a route stops on DRT-1231 or DRT-0206, every
-net that the route was to lay loses its wires again too, not only the
-nets named, in the ECO stage and in the closing stage's rounds alike.
+A first fix (commit c658160) took the wires off every net that the stopped
+route was to lay, too, on the reading that its wires had stayed in the
+database. Run again, the stage found none: ``the 0 nets that the stopped
+route had laid``, and the second route again began at 11,672. The stopped
+route's wires never reached the database; the router keeps its own state
+from one ``detailed_route`` to the next within a session, and the second
+route went on from it. That run was stopped.
+
+The fix (commit 3d000bd): when the functional step's route stops on
+DRT-1231 or DRT-0206, the step writes the names of the nets named to
+7_1_eco.stopped_nets and runs again as a new process, which takes those
+nets' wires off before its first route, at most three attempts. The
+closing stage still retries within its session; it has not met DRT-1231
+in the runs so far, and the same trap stands there (listed in the README).
 The rebuild went on from its routed database with that commit; its result
 is in runs/boldo_sce-signoff-8.rst.
