@@ -47,3 +47,19 @@ closing stage still retries within its session; it has not met DRT-1231
 in the runs so far, and the same trap stands there (listed in the README).
 The rebuild went on from its routed database with that commit; its result
 is in runs/boldo_sce-signoff-8.rst.
+
+With commit 3d000bd, ``make top-final`` in the same clone went on from
+the routed database. The shift session gave the same database as before
+(a9bbfa1c). The functional step's first route stopped on the same two
+pins; the step ran again as a new process, which took the two nets' wires
+off first and routed 1,238 nets to 0 violations in 23.1 minutes on 14
+threads (7_1_eco edcba9bc)::
+
+    func, routed    slow setup  -82.7 ps  hold    3.2 ps  fast setup  185.3 ps  hold   -1.6 ps  tns -3314.7 ps
+    func, extracted  slow setup   -7.2 ps  hold    8.3 ps  fast setup  174.7 ps  hold  -25.9 ps  tns -119.1 ps
+    changed nets         1272 in both sessions
+    routed again         1240 nets (2 named by the router), 2 detailed routes, 0 violations
+    cell area            8760.1 um2
+
+The fast-corner hold miss of -25.9 ps and the setup miss of -7.2 ps are
+the closing stage's to mend.
