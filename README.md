@@ -12,32 +12,36 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![boldo_sce routed and closed in its 52% outline, 648.0 x 129.6 um (close-6)](runs/boldo_sce-final.png)
 
-**Status: both levels give SIGNOFF PASS, from a build that was not made
-from an empty folder; no release.** One `make signoff` (signoff-16,
-commit 3f854df, `signoff` 1.6d, runs/boldo_sce-signoff-7.rst) gave SIGNOFF
-PASS for `boldo_tile` (28 checks) and for `boldo_sce` (31 checks), and
-every own check on the final netlists passed. The top stands in the
-specification's 52% outline, 648.0 x 129.6 um, after its timing ECO
-(eco-5) and closing stage (close-6): setup +8.0 ps at SS, hold +3.1 ps at
-FF in both modes, port registers within 37.5 ps of their mean clock arrival
-against 47.2 ps, clock pin slew at most 53.2 ps at TT against 60 ps, static
-IR drop 1.88% on VSS against 2.2% (with the bump pads modelled as joining
-the M9 straps along their length, runs/boldo_sce-ir-1.rst). The pending
-list is empty, and `signoff run --release` passed on both levels on the
-same databases. What is not met: that build was not made from an empty
-build folder. Its stages up to the ECO were carried from the build of
-signoff-13 in the same checkout, matched by checksum, and the closing
-stage ran again in full under make. A rebuild from a clean clone at another
-path, into an empty folder, gave the same databases up to placement, then
-the same design from register cloning in another creation order, and
-stopped in the ECO stage on 89 repeaters that could not be legalized
-(runs/build-repeat-3.rst). A whole rebuild at the working checkout's path
-had repeated placement, global and detailed routing by checksum
-(runs/build-repeat-2.rst), but a second one, made after signoff-16, gave
-another cloning database again: the cloning stage does not repeat. The global route stage still hands its route on
-unrepaired (runs/boldo_sce-groute-7.rst). Nothing is tagged as a release.
-The RTL was frozen at commit 9348382 and has changed once since, for the
-scan head registers (see the specification's RTL freeze section).
+**Status: both levels gave SIGNOFF PASS in signoff-16, from a build that
+was not made from an empty folder; no release.** One `make signoff`
+(signoff-16, commit 3f854df, `signoff` 1.6d, runs/boldo_sce-signoff-7.rst)
+gave SIGNOFF PASS for `boldo_tile` (28 checks) and for `boldo_sce` (31
+checks), and every own check on the final netlists passed. The top stands
+in the specification's 52% outline, 648.0 x 129.6 um: setup +8.0 ps at SS,
+hold +3.1 ps at FF in both modes, port registers within 37.5 ps of their
+mean clock arrival against 47.2 ps, clock pin slew at most 53.2 ps at TT
+against 60 ps, static IR drop 1.88% on VSS against 2.2% (with the bump pads
+modelled as joining the M9 straps along their length,
+runs/boldo_sce-ir-1.rst). `signoff run --release` passed on both levels on
+the same databases.
+
+What is not met: that build was not made from an empty build folder, and
+the cloning stage behind it did not repeat, since it ordered cells by
+their database handles (runs/build-repeat-3.rst). Cloning, the top's tree
+and the closing stage now order cells and nets by name, and the cloning
+and tree stages give equal databases under two environments
+(runs/build-repeat-4.rst). A rebuild from a clean clone of commit 0719e23
+into an empty folder, at another path, gave the tile and the top up to
+placement equal by checksum to signoff-16's build, and new databases from
+cloning on, equal to a trial's through detailed routing; its ECO stage
+then stopped twice on the router (runs/boldo_sce-eco-7.rst), was mended,
+and went on from the routed database: that build is no longer from an
+empty folder. signoff-16's design therefore cannot be rebuilt from the
+committed files as they are now; the design that they build is being
+closed again. The global route stage still hands its route on unrepaired
+(runs/boldo_sce-groute-7.rst). Nothing is tagged as a release. The RTL was
+frozen at commit 9348382 and has changed once since, for the scan head
+registers (see the specification's RTL freeze section).
 
 ## Targets and results
 
