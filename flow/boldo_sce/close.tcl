@@ -53,6 +53,8 @@ foreach liberty $::env(BOLDO_FAST_LIBS) {
   read_liberty -corner fast $liberty
 }
 set extraction_liberty [lindex $::env(BOLDO_LIBS) 0]
+set slow_libs $::env(BOLDO_LIBS)
+set session_threads [ord::thread_count]
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
@@ -73,6 +75,11 @@ if {$step eq "shift"} {
   set input 7_1_eco
   set output 7_2_close_func
   set suffix ""
+}
+set attempt [expr {[info exists ::env(BOLDO_CLOSE_ATTEMPT)] ? $::env(BOLDO_CLOSE_ATTEMPT) : 1}]
+set stopped_file $build/$output.stopped_nets
+if {$attempt == 1} {
+  file delete $stopped_file
 }
 open_stage $input.odb
 set_max_fanout 24 [current_design]
@@ -1311,51 +1318,72 @@ proc stopped_nets {text} {
 }
 
 # Detailed routing of the nets without wires. Where it stops on the pins or
-# nets above, those nets lose their wires too and the route runs again, at
-# most three times. The names are read from the stage log, since the router
-# prints a broken net's name outside its logger. It returns the number of
-# routes and the nets added.
-proc route_unrouted {drc} {
-  global build output
+# nets above, those nets must lose their wires too. A second detailed_route
+# in the same session does not start afresh: the router keeps the stopped
+# route's state, and its violations stood through every iteration of the
+# next (runs/boldo_sce-eco-7.rst; here 5,248 in the functional step's first
+# round, runs/boldo_sce-close-7.rst). So the session writes the round and the
+# names of the nets named to a file and runs the whole step again as a new
+# process, which takes their wires off in that round before its route, at
+# most three attempts. The names are read from the stage log, since the
+# router prints a broken net's name outside its logger. It returns the
+# number of attempts and the nets named.
+proc route_unrouted {drc round} {
+  global block build output attempt stopped_file slow_libs session_threads
   set added {}
-  # A stopped route keeps the wires that it had laid, violations and all,
-  # and the next route takes them as given (runs/boldo_sce-eco-7.rst): the
-  # nets that were to be routed lose their wires again too.
-  set pending [unrouted_nets]
-  for {set routes 1} {1} {incr routes} {
-    file delete $drc
-    set log [file readlink /proc/self/fd/1]
-    set offset [expr {[file isfile $log] ? [file size $log] : 0}]
-    if {![catch {detailed_route -output_drc $drc -verbose 1} message]} {
-      return [list $routes $added]
-    }
-    set nets {}
-    if {[regexp {DRT-(1231|0206)} $message] && [file isfile $log]} {
-      set file [open $log]
-      seek $file $offset
-      set text [read $file]
-      close $file
-      foreach net [stopped_nets $text] {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend nets $net
-        }
+  if {$attempt > 1} {
+    set file [open $stopped_file]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    foreach line $lines {
+      lassign $line line_round name
+      if {$line_round ne $round} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "close: $stopped_file names a net that is not in the design: $name"
       }
-    }
-    if {![llength $nets] || $routes > 3} {
-      write_db $build/$output.failed.odb
-      error "close: detailed routing stopped ($message) in route $routes, with [llength $nets] nets named that still had wires"
-    }
-    set again 0
-    foreach net $pending {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr again
+      }
+      lappend added $net
+    }
+    puts "close: attempt $attempt, round $round: [llength $added] nets named by earlier attempts lose their wires"
+  }
+  file delete $drc
+  set log [file readlink /proc/self/fd/1]
+  set offset [expr {[file isfile $log] ? [file size $log] : 0}]
+  if {![catch {detailed_route -output_drc $drc -verbose 1} message]} {
+    return [list $attempt $added]
+  }
+  set nets {}
+  if {[regexp {DRT-(1231|0206)} $message] && [file isfile $log]} {
+    set file [open $log]
+    seek $file $offset
+    set text [read $file]
+    close $file
+    foreach net [stopped_nets $text] {
+      if {$net ni $added} {
+        lappend nets $net
       }
     }
-    puts "close: detailed routing stopped ($message), [llength $nets] nets named there lose their wires too, and the $again nets that the stopped route had laid"
-    lappend added {*}$nets
   }
+  if {![llength $nets] || $attempt >= 3} {
+    write_db $build/$output.failed.odb
+    error "close: detailed routing stopped ($message) in attempt $attempt, round $round, with [llength $nets] nets named that earlier attempts had not named"
+  }
+  set file [open $stopped_file a]
+  foreach name [lsort [lmap net $nets {$net getName}]] {
+    puts $file [list $round $name]
+  }
+  close $file
+  puts "close: detailed routing stopped ($message) in round $round, [llength $nets] nets named there; the step runs again"
+  set ::env(BOLDO_CLOSE_ATTEMPT) [expr {$attempt + 1}]
+  set ::env(BOLDO_LIBS) $slow_libs
+  if {[catch {exec setarch [exec uname -m] -R openroad -no_init -no_splash -threads $session_threads \
+      -exit $::env(BOLDO_ROOT)/flow/boldo_sce/close.tcl >@ stdout 2>@ stderr} child]} {
+    error "close: attempt [expr {$attempt + 1}] failed: $child"
+  }
+  exit 0
 }
 
 # Extraction drops the router's patches from the wires in memory, and the
@@ -1398,7 +1426,7 @@ proc route_changes {round} {
   set_thread_count $::env(BOLDO_ROUTE_THREADS)
   set start [clock seconds]
   set drc $reports/close.drc.$round.rpt
-  lassign [route_unrouted $drc] routes added
+  lassign [route_unrouted $drc $round] routes added
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   set_thread_count $threads
   set markers 0
