@@ -1324,8 +1324,10 @@ proc stopped_nets {text} {
 # next (runs/boldo_sce-eco-7.rst; here 5,248 in the functional step's first
 # round, runs/boldo_sce-close-7.rst). So the session writes the round and the
 # names of the nets named to a file and runs the whole step again as a new
-# process, which takes their wires off in that round before its route, at
-# most three attempts. The names are read from the stage log, since the
+# process, which takes their wires off in that round before its route. The
+# functional step of close-7 needed three attempts in its first round; a
+# step has at most six, and stops sooner when a route names no new net. The
+# names are read from the stage log, since the
 # router prints a broken net's name outside its logger. It returns the
 # number of attempts and the nets named.
 proc route_unrouted {drc round} {
@@ -1367,7 +1369,7 @@ proc route_unrouted {drc round} {
       }
     }
   }
-  if {![llength $nets] || $attempt >= 3} {
+  if {![llength $nets] || $attempt >= 6} {
     write_db $build/$output.failed.odb
     error "close: detailed routing stopped ($message) in attempt $attempt, round $round, with [llength $nets] nets named that earlier attempts had not named"
   }
