@@ -43,16 +43,27 @@ TOP_SOURCES = $(call design_files,$(BOLDO_ROOT)/design.json)
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "openroad $(2) > $(BUILD)/$(1)/logs/$(3).log"
-	@cd $(BOLDO_ROOT) && env BOLDO_ROOT=$(BOLDO_ROOT) BOLDO_LEVEL=$(1) BOLDO_BUILD=$(BUILD)/$(1) \
+	@cd $(BOLDO_ROOT) && : > $(BUILD)/$(1)/logs/$(3).log && rm -f $(BUILD)/$(1)/logs/$(3).time && \
+	for attempt in 1 2 3 4 5 6; do \
+	  env BOLDO_ROOT=$(BOLDO_ROOT) BOLDO_LEVEL=$(1) BOLDO_BUILD=$(BUILD)/$(1) BOLDO_ATTEMPT=$$attempt \
 	  BOLDO_SDC=$(BOLDO_ROOT)/constraints/$(1).func.sdc BOLDO_LIBS="$(or $(6),$(SLOW_LIBS)) $(4)" $(5) \
 	  BOLDO_DONT_USE='$(STAGE_DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  /usr/bin/time -f '$(3) %e s %M kB' -o $(BUILD)/$(1)/logs/$(3).time \
-	  setarch $$(uname -m) -R openroad -no_init -no_splash -threads $(if $(filter boldo_sce,$(1)),$(TOP_CORES),$(NUM_CORES)) -exit $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	  /usr/bin/time -a -f '$(3) %e s %M kB' -o $(BUILD)/$(1)/logs/$(3).time \
+	  setarch $$(uname -m) -R openroad -no_init -no_splash -threads $(if $(filter boldo_sce,$(1)),$(TOP_CORES),$(NUM_CORES)) -exit $(2) >> $(BUILD)/$(1)/logs/$(3).log 2>&1; \
+	  status=$$?; [[ $$status -eq 3 ]] || break; \
+	  echo "$(3): attempt $$attempt asks for another (exit status 3)"; \
+	done; \
+	[[ $$status -eq 0 ]] || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 	@cat $(BUILD)/$(1)/logs/$(3).time
 	@database=$(BUILD)/$(1)/$(if $(filter 8_finish,$(3)),final,$(3)).odb; \
 	  if [[ -f $$database ]]; then sha256sum $$database | cut -d' ' -f1 | tee $(BUILD)/$(1)/logs/$(3).sha256; fi
 endef
+
+# A stage session that ends with exit status 3 asks to be run again: the
+# ECO and closing stages do so when a detailed route stops on a pin without
+# access, since a second route in the same session keeps the stopped one's
+# state (runs/boldo_sce-eco-7.rst). BOLDO_ATTEMPT counts the attempts, at
+# most six; the log holds them all, and the time file has a line for each.
 
 # Content stamps
 # A stage depends on a stamp that holds the hash of its committed inputs and

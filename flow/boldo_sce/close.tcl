@@ -53,8 +53,6 @@ foreach liberty $::env(BOLDO_FAST_LIBS) {
   read_liberty -corner fast $liberty
 }
 set extraction_liberty [lindex $::env(BOLDO_LIBS) 0]
-set slow_libs $::env(BOLDO_LIBS)
-set session_threads [ord::thread_count]
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
@@ -76,7 +74,7 @@ if {$step eq "shift"} {
   set output 7_2_close_func
   set suffix ""
 }
-set attempt [expr {[info exists ::env(BOLDO_CLOSE_ATTEMPT)] ? $::env(BOLDO_CLOSE_ATTEMPT) : 1}]
+set attempt [expr {[info exists ::env(BOLDO_ATTEMPT)] ? $::env(BOLDO_ATTEMPT) : 1}]
 set stopped_file $build/$output.stopped_nets
 if {$attempt == 1} {
   file delete $stopped_file
@@ -1323,15 +1321,18 @@ proc stopped_nets {text} {
 # route's state, and its violations stood through every iteration of the
 # next (runs/boldo_sce-eco-7.rst; here 5,248 in the functional step's first
 # round, runs/boldo_sce-close-7.rst). So the session writes the round and the
-# names of the nets named to a file and runs the whole step again as a new
-# process, which takes their wires off in that round before its route. The
-# functional step of close-7 needed three attempts in its first round; a
-# step has at most six, and stops sooner when a route names no new net. The
+# names of the nets named to a file and ends with exit status 3, and make
+# runs the step again (flow/flow.mk, run_stage, at most six attempts,
+# BOLDO_ATTEMPT counting them); the new session takes those nets' wires off
+# in that round before its route. A route that names no new net stops the
+# step. close-7's functional step needed three attempts in its first round,
+# and a session started from the stopped one, as first written, held every
+# earlier attempt's database too, until the third ran out of memory. The
 # names are read from the stage log, since the
 # router prints a broken net's name outside its logger. It returns the
 # number of attempts and the nets named.
 proc route_unrouted {drc round} {
-  global block build output attempt stopped_file slow_libs session_threads
+  global block build output attempt stopped_file
   set added {}
   if {$attempt > 1} {
     set file [open $stopped_file]
@@ -1378,14 +1379,8 @@ proc route_unrouted {drc round} {
     puts $file [list $round $name]
   }
   close $file
-  puts "close: detailed routing stopped ($message) in round $round, [llength $nets] nets named there; the step runs again"
-  set ::env(BOLDO_CLOSE_ATTEMPT) [expr {$attempt + 1}]
-  set ::env(BOLDO_LIBS) $slow_libs
-  if {[catch {exec setarch [exec uname -m] -R openroad -no_init -no_splash -threads $session_threads \
-      -exit $::env(BOLDO_ROOT)/flow/boldo_sce/close.tcl >@ stdout 2>@ stderr} child]} {
-    error "close: attempt [expr {$attempt + 1}] failed: $child"
-  }
-  exit 0
+  puts "close: detailed routing stopped ($message) in round $round, [llength $nets] nets named there; the step runs again (exit status 3)"
+  exit 3
 }
 
 # Extraction drops the router's patches from the wires in memory, and the

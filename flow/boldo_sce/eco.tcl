@@ -13,7 +13,6 @@ foreach liberty $::env(BOLDO_LIBS) {
 foreach liberty $::env(BOLDO_FAST_LIBS) {
   read_liberty -corner fast $liberty
 }
-set slow_libs $::env(BOLDO_LIBS)
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
@@ -399,12 +398,15 @@ proc stopped_nets {text} {
 # a clean rebuild the 11,672 violations that a route stopped by DRT-1231 had
 # counted stood through 25 iterations of the next (runs/boldo_sce-eco-7.rst),
 # though none of its wires had reached the database. So the session writes
-# the names of the nets named to a file and runs the whole functional step
-# again as a new process, which takes their wires off before its first
-# route, at most three times. The names are read from the stage log, since
+# the names of the nets named to a file and ends with exit status 3, and
+# make runs the functional step again (flow/flow.mk, run_stage, at most six
+# attempts, BOLDO_ATTEMPT counting them); the new session takes those nets'
+# wires off before its first route. A session started from the stopped one
+# held both databases at once, and a third one ran out of memory
+# (runs/boldo_sce-close-7.rst). The names are read from the stage log, since
 # the router prints a broken net's name outside its logger.
 set stopped_file $build/7_1_eco.stopped_nets
-set attempt [expr {[info exists ::env(BOLDO_ECO_ATTEMPT)] ? $::env(BOLDO_ECO_ATTEMPT) : 1}]
+set attempt [expr {[info exists ::env(BOLDO_ATTEMPT)] ? $::env(BOLDO_ATTEMPT) : 1}]
 set named {}
 if {$attempt > 1} {
   set file [open $stopped_file]
@@ -445,7 +447,7 @@ if {$unrouted && [catch {detailed_route -output_drc $reports/eco.drc.rpt -verbos
       }
     }
   }
-  if {![llength $nets] || $attempt >= 3} {
+  if {![llength $nets] || $attempt >= 6} {
     write_db $build/7_1_eco.failed.odb
     error "eco: detailed routing stopped ($message) in attempt $attempt, with [llength $nets] nets named that earlier attempts had not named"
   }
@@ -453,15 +455,8 @@ if {$unrouted && [catch {detailed_route -output_drc $reports/eco.drc.rpt -verbos
   set file [open $stopped_file w]
   puts $file [join $names \n]
   close $file
-  puts "eco: detailed routing stopped ($message), [llength $nets] nets named there; the functional step runs again with [llength $names] named nets"
-  set ::env(BOLDO_ECO_ATTEMPT) [expr {$attempt + 1}]
-  set ::env(BOLDO_LIBS) $slow_libs
-  set status [catch {exec setarch [exec uname -m] -R openroad -no_init -no_splash -threads $threads \
-    -exit $::env(BOLDO_ROOT)/flow/boldo_sce/eco.tcl >@ stdout 2>@ stderr} child]
-  if {$status} {
-    error "eco: attempt [expr {$attempt + 1}] failed: $child"
-  }
-  exit 0
+  puts "eco: detailed routing stopped ($message), [llength $nets] nets named there; the functional step runs again with [llength $names] named nets (exit status 3)"
+  exit 3
 }
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
 set_thread_count $threads
