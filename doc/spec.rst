@@ -1068,6 +1068,15 @@ repair_timing on the ECO's extracted wires, was replaced by the closing
 stage: the nets that it split kept their old extracted wires, and one scan
 path came out 19 ps short of hold once routed (runs/boldo_sce-route-5.rst).
 
+Where the ECO's or the closing stage's detailed route stops on a pin
+without an access point among the kept wires (DRT-1231), the nets named
+there must lose their wires too. A second route in the same session goes
+on from the stopped route's state and keeps its violations
+(runs/boldo_sce-eco-7.rst), so the session writes the nets' names to a file
+and ends with exit status 3, and make runs the step again; the new session
+takes those nets' wires off before that route. A step has at most six
+attempts, and a route that names no new net stops it.
+
 
 Tile port budgets
 =================
