@@ -32,16 +32,19 @@ and the closing stage now order cells and nets by name, and the cloning
 and tree stages give equal databases under two environments
 (runs/build-repeat-4.rst). A rebuild from a clean clone of commit 0719e23
 into an empty folder, at another path, gave the tile and the top up to
-placement equal by checksum to signoff-16's build, and new databases from
-cloning on, equal to a trial's through detailed routing; its ECO stage
-then stopped twice on the router (runs/boldo_sce-eco-7.rst), was mended,
-and went on from the routed database: that build is no longer from an
-empty folder. signoff-16's design therefore cannot be rebuilt from the
-committed files as they are now; the design that they build is being
-closed again. The global route stage still hands its route on unrepaired
-(runs/boldo_sce-groute-7.rst). Nothing is tagged as a release. The RTL was
-frozen at commit 9348382 and has changed once since, for the scan head
-registers (see the specification's RTL freeze section).
+placement equal by checksum to signoff-16's build (the tile gave SIGNOFF
+PASS again), and new databases from cloning on, equal to a trial's through
+detailed routing. Its ECO and closing stages then stopped on the router:
+after a detailed route stops on a pin without access (DRT-1231), a second
+route in the same session keeps the stopped one's violations. Those stages
+now end with exit status 3 and make runs them again (runs/boldo_sce-eco-7.rst,
+runs/boldo_sce-close-7.rst); the ECO so mended reached -7.2 ps setup at SS
+and -25.9 ps hold at FF, and the rebuilt top has not been closed. The
+committed files therefore do not rebuild signoff-16's design, and the design
+that they build has no sign-off run yet. The global route stage still hands
+its route on unrepaired (runs/boldo_sce-groute-7.rst). Nothing is tagged as
+a release. The RTL was frozen at commit 9348382 and has changed once since,
+for the scan head registers (see the specification's RTL freeze section).
 
 ## Targets and results
 
