@@ -453,8 +453,10 @@ Open items
   against its 2.2% share with the bump feed described above, and the flat
   timing check across both levels passing (hold +2.4 ps at FF, setup
   +6.8 ps at SS). The build that gave it was not made from an empty build
-  folder, and a rebuild from a clean checkout at another path stopped in
-  the timing ECO stage (see the README): no release is tagged.
+  folder. The cloning stage then ordered cells by their database handles
+  and did not repeat; with cells ordered by name, the committed flow builds
+  another top from cloning on, which has not been closed yet (see the
+  README). The views below are signoff-16's, and no release is tagged.
 * The views in the hand-off are those of run close-6, the databases of
   signoff-16, read back by ``make handoff-readback``: the outline, the 891
   pins and their edges agree with the floorplan above.
