@@ -63,3 +63,10 @@ threads (7_1_eco edcba9bc)::
 
 The fast-corner hold miss of -25.9 ps and the setup miss of -7.2 ps are
 the closing stage's to mend.
+
+With commit 2600e1f, where the step ends with exit status 3 and make runs
+it again, ``make top-final`` redid the stage in the same clone: the shift
+session gave a9bbfa1c again, the functional step's first attempt stopped
+on the same two pins and asked for another, and the second, started by
+make, gave 7_1_eco edcba9bc, equal by checksum to the run of 3d000bd
+(15.0 and 36.1 minutes for the two attempts).
