@@ -45,5 +45,7 @@ looked into before the run was stopped.
 
 The fix (commit 2600e1f): the step ends with exit status 3 and make runs
 it again (flow/flow.mk, run_stage, at most six attempts), so that one
-session runs at a time. That build of the ECO and closing stages had not
-ended when this record was written.
+session runs at a time. With it the ECO stage came out as before
+(runs/boldo_sce-eco-7.rst); the closing stage's functional step had begun
+again and had not ended when this record was written, so the retry by
+make is not yet shown on this stage.
