@@ -46,7 +46,6 @@ $(TOP_BUILD)/7_0_groute.odb: $(TOP_BUILD)/6_cts.odb $(STAMPS)/top_route
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_0_groute.odb $(STAMPS)/top_route
 	$(call run_stage,boldo_sce,flow/boldo_sce/route.tcl,7_route,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_STEP=detailed BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS))
-	cp $(TOP_BUILD)/reports/route.png $(BOLDO_ROOT)/runs/boldo_sce-route.png
 
 # Timing ECO on the routed database, one session a mode: the shift repair
 # first, then the functional one, which routes again only the nets that
@@ -76,7 +75,6 @@ $(eval $(call stamp_rule,top_finish,$(BOLDO_ROOT)/flow/boldo_sce/finish.tcl))
 $(TOP_FINAL) &: $(TOP_BUILD)/7_2_close.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
 	$(call run_stage,boldo_sce,flow/boldo_sce/finish.tcl,8_finish,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TILE_GDS=$(BUILD)/boldo_tile/final.gds BOLDO_TILE_LEF=$(TILE_VIEWS)/boldo_tile.lef)
 	-$(call fanout,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/reports/fanout.final.txt)
-	cp $(TOP_BUILD)/reports/final.png $(BOLDO_ROOT)/runs/boldo_sce-final.png
 
 # Hand-off views, one corner a session, each with the tile's view of that
 # corner. The memories have a typical view only, which every corner takes.
@@ -86,3 +84,11 @@ $(TOP_VIEW_FILES) &: $(TOP_FINAL) $(STAMPS)/top_views
 	$(call run_stage,boldo_sce,flow/boldo_sce/views.tcl,9_views_slow,$(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_slow.lib,BOLDO_CORNER=slow)
 	$(call run_stage,boldo_sce,flow/boldo_sce/views.tcl,9_views_typical,$(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_typical.lib,BOLDO_CORNER=typical,$(TYPICAL_LIBS))
 	$(call run_stage,boldo_sce,flow/boldo_sce/views.tcl,9_views_fast,$(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_fast.lib,BOLDO_CORNER=fast,$(FAST_LIBS))
+
+# The layout pictures stay in the build folder, so that a build leaves the
+# checkout as it was (the hand-off manifest records whether it is clean).
+# This target copies them into runs/, for a record that is to be committed.
+.PHONY: pictures
+pictures:
+	cp $(TOP_BUILD)/reports/route.png $(BOLDO_ROOT)/runs/boldo_sce-route.png
+	cp $(TOP_BUILD)/reports/final.png $(BOLDO_ROOT)/runs/boldo_sce-final.png

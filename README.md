@@ -105,6 +105,7 @@ Other targets:
 | `make handoff-readback`, `handoff-readback-cases` | each level's hand-off LEF and Liberty read back into OpenROAD and OpenSTA and timed, one corner a session; the same seen failing on bad copies |
 | `make signoff` | both levels rebuilt to GDS where needed, `signoff` on each, then our own checks on the final netlists, with one summary line a check |
 | `make check-four-state-final`, `check-latency-final`, `check-scan-final`, `check-fanout-final`, `check-vt-final`, `check-flat-timing` | each of those own checks alone |
+| `make pictures` | copies the top's routed and final layout pictures from the build folder into runs/, for a record; no build step writes into the checkout |
 | `make bench-columns2` | the bench with two columns |
 | `make cases` | regenerate tests/cases from the model |
 
