@@ -133,9 +133,14 @@ $(error sign-off and hand-off take the top built on the routed tile, not on its 
 endif
 endif
 
+# The tile's sign-off run and the top's stages need nothing of each other,
+# so the first make runs them side by side once the tile is built; the
+# second runs the other checks one at a time. A stage's result does not depend on what
+# runs beside it, since its thread count is fixed (flow/flow.mk).
 signoff:
 	@rm -rf $(CHECKS)
-	-$(MAKE) -k -j1 $(SIGNOFF_CHECKS)
+	-$(MAKE) -k -j2 signoff-tile signoff-top-inputs
+	-$(MAKE) -k -j1 $(filter-out signoff-tile,$(SIGNOFF_CHECKS))
 	@echo "Sign-off summary"
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -166,6 +171,11 @@ endef
 
 signoff-tile: $(BUILD)/boldo_tile/1_synth.odb $(TILE_FINAL) $(TILE_ROUTED_VIEWS)
 	$(call run_check,$@,signoff run signoff/boldo_tile.toml -j $(THREADS) --out build/signoff/boldo_tile,^SIGNOFF PASS)
+
+# Everything that the top's sign-off run and the own checks read
+.PHONY: signoff-top-inputs
+signoff-top-inputs: $(BUILD)/boldo_sce/1_synth.odb $(TOP_FINAL) $(BUILD)/boldo_sce/power_sources.toml $(TILE_ROUTED_VIEWS) \
+  $(BUILD)/boldo_tile/final.gds
 
 # The top's run needs the tile's own run, which make signoff makes first
 signoff-top: $(BUILD)/boldo_sce/1_synth.odb $(TOP_FINAL) $(BUILD)/boldo_sce/power_sources.toml $(TILE_ROUTED_VIEWS) $(BUILD)/boldo_tile/final.gds

@@ -109,7 +109,8 @@ Other targets:
 | `make bench-columns2` | the bench with two columns |
 | `make cases` | regenerate tests/cases from the model |
 
-`make signoff` runs every check even after one has failed, and succeeds
+`make signoff` runs the tile's sign-off beside the top's stages, then
+every other check, each even after one has failed, and succeeds
 only when both levels give SIGNOFF PASS and every own check passes. The top
 is built on the tile's routed views. `make ci` builds it on an abstract of
 the placed tile instead (`TILE_VIEW_SOURCE=placed`), since CI never routes,
