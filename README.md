@@ -89,9 +89,10 @@ runs our own checks (each also on a bad input, the scan shift check on
 eleven small netlists), runs `signoff` on the bench
 with its coverage and mutants, takes the tile through placement, runs
 `signoff --early` on both levels and holds the placed tile to its floorplan
-and scan targets. A trial of commit 9375e63 in a fresh clone, with an empty
-HOME, passed in 17.3 minutes at 8 threads, with the top's ECO stage
-running beside it.
+and scan targets. A trial of commit 188cc4c in a fresh clone, with an empty
+HOME, passed in 21.4 minutes at 8 threads, with the top's clock tree and
+placement stages of a `make signoff` running beside it (9375e63 took 17.3
+minutes beside the top's ECO stage).
 
 Other targets:
 
