@@ -45,8 +45,8 @@ DRT-1231 or DRT-0206, the step writes the names of the nets named to
 nets' wires off before its first route, at most three attempts. The
 closing stage still retries within its session; it has not met DRT-1231
 in the runs so far, and the same trap stands there (listed in the README).
-The rebuild went on from its routed database with that commit; its result
-is in runs/boldo_sce-signoff-8.rst.
+The rebuild went on from its routed database with that commit, below and
+in runs/boldo_sce-close-7.rst.
 
 With commit 3d000bd, ``make top-final`` in the same clone went on from
 the routed database. The shift session gave the same database as before
