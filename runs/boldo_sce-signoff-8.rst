@@ -46,7 +46,7 @@ the rebuild of eco-7 (runs/boldo_sce-eco-7.rst), which ran at commit
      - eff3ab50, 0d77953c
      - eff3ab50, 0d77953c
      - 12.5, 3.3
-   * - global route with its repair (7_0_groute)
+   * - global route (7_0_groute)
      - 612e7fc2
      - 612e7fc2
      - 37.7
@@ -58,6 +58,12 @@ the rebuild of eco-7 (runs/boldo_sce-eco-7.rst), which ran at commit
      - a9bbfa1c
      - a9bbfa1c
      - 7.0
+   * - ECO, functional session (7_1_eco)
+     - edcba9bc
+     - edcba9bc
+     - 14.4 and 57.9 (two attempts)
 
-So the top repeats, stage by stage, from an empty folder on another
-machine, through its ECO's shift session.
+The functional session's first attempt stopped on a pin without access
+(DRT-1231) and asked for another, as in eco-7; the second, started by
+make, gave eco-7's database. So the top repeats, stage by stage, from an
+empty folder on another machine, through its ECO.

@@ -40,8 +40,13 @@ route in the same session keeps the stopped one's violations. Those stages
 now end with exit status 3 and make runs them again (runs/boldo_sce-eco-7.rst,
 runs/boldo_sce-close-7.rst); the ECO so mended reached -7.2 ps setup at SS
 and -25.9 ps hold at FF, and the rebuilt top has not been closed. The
-committed files therefore do not rebuild signoff-16's design, and the design
-that they build has no sign-off run yet. The global route stage still hands
+committed files therefore do not rebuild signoff-16's design. A `make
+signoff` of commit 52741dc in a clean clone into an empty folder on a new
+machine (signoff-17, runs/boldo_sce-signoff-8.rst) gave SIGNOFF PASS for
+the tile again, with its databases equal to signoff-12's, and the top's
+databases equal to that rebuild's through the ECO (7_1_eco edcba9bc); its
+closing stage had not ended when this was written, so the design that the
+committed files build has no sign-off result yet. The global route stage still hands
 its route on unrepaired (runs/boldo_sce-groute-7.rst). Nothing is tagged as
 a release. The RTL was frozen at commit 9348382 and has changed once since,
 for the scan head registers (see the specification's RTL freeze section).
