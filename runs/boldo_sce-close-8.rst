@@ -69,3 +69,28 @@ its hold repair on the old wires of the clock nets that it changes, with
 copies' leaves by tens of picoseconds, more than that allowance. This is
 read from the endpoint names and the edits; the clock paths of the new
 leaves were not traced, since the round's own database is not kept.
+
+Functional step, round 2
+------------------------
+
+Round 2 found 68 data nets over 305 ps at SS, sized setup from 1.4 to
+4.0 ps, and gave delay cells to the 156 endpoints under the 4 ps hold
+target. It routed 1,121 nets (466 changed) in 19.5 minutes with no
+violation. The step's three attempts took 17.2, 24.5 and 56.6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - setup SS, TT, FF (ps)
+     - hold SS, TT, FF (ps)
+   * - after round 2 (7_2_close_func 63c1618b)
+     - -4.7, 111.1, 179.1
+     - 1.2, -2.1, -9.5
+
+Left on its wires: 9 hold endpoints under 4 ps, 50 data pins over 305 ps
+at SS, 46 register clock pins over 55 ps at TT, no capacitance miss;
+8,799.4 um2 of cells. On signoff-16's design the functional step had
+ended at +3.4 ps setup, -8.6 ps hold, 47 slow data pins and 41 slow clock
+pins (runs/boldo_sce-close-4.rst), and the fix, trim and shift steps
+took it to sign-off.
