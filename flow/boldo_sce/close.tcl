@@ -231,7 +231,18 @@ proc legalize_changes {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  if {[catch {detailed_placement} message]} {
+    # A new cell put where the legalizer's reach finds no free site stops it
+    # (DPL-0036): in signoff-17's fix step, a copy of a split clock leaf
+    # buffer at the centre of its sinks, clkbuf_5_1_0_clk_regs_split_split
+    # (runs/boldo_sce-close-8.rst). It goes to the nearest free sites within
+    # 150 um, as the ECO stage's legalization does.
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "close: legalization stopped ($message), legalized again within 150 um"
+    detailed_placement -max_displacement {150 150}
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
