@@ -94,3 +94,30 @@ at SS, 46 register clock pins over 55 ps at TT, no capacitance miss;
 ended at +3.4 ps setup, -8.6 ps hold, 47 slow data pins and 41 slow clock
 pins (runs/boldo_sce-close-4.rst), and the fix, trim and shift steps
 took it to sign-off.
+
+Fix step: stopped in legalization
+---------------------------------
+
+The fix step read the functional step's wires and made its edits, as on
+signoff-16's design (runs/boldo_sce-close-6.rst): 18 late loader
+registers moved to nearby ``clk_regs`` leaves; 25 late port registers in 9
+groups got leaves of their own, fed by 2 to 6 buffers from earlier tree
+nets (the scan head registers among them, up to 124.4 ps late); 2 clock
+leaves split, ``clknet_leaf_187_clk_regs`` at 70.3 ps and round 1's copy
+``clknet_5_1_0_clk_regs_split`` at 87.3 ps, whose new copy
+``clkbuf_5_1_0_clk_regs_split_split`` was fed by 3 buffers over 125.5 um;
+``wire13378_split`` (385.5 ps at its input, 254.4 um from its driver) fed
+by 5 buffers; 12 slow data nets; setup sized from -175.4 to +8.4 ps on
+the edited netlist; 28 hold endpoints.
+
+Its legalization then stopped (``DPL-0036``): the copy
+``clkbuf_5_1_0_clk_regs_split_split``, put at the centre of its 12 sinks,
+found no free site within the legalizer's default reach. The step failed
+after 4.0 minutes, and with it the closing stage and every check of the
+top in signoff-17. The ECO stage's legalization has fallen back to
+150 um of reach on this stop since 0719e23; the closing stage's had not.
+
+The fix (commit 5e787bf) gives the closing stage's legalization the same
+fallback. A change to the stage's script makes make run the whole stage
+again, its functional step included, which gives 63c1618b again at the
+cost of about 98 minutes.
