@@ -67,3 +67,30 @@ The functional session's first attempt stopped on a pin without access
 (DRT-1231) and asked for another, as in eco-7; the second, started by
 make, gave eco-7's database. So the top repeats, stage by stage, from an
 empty folder on another machine, through its ECO.
+
+The closing stage and the end of the run
+----------------------------------------
+
+The closing stage's functional step ran as in close-7, with make's retry
+after two DRT-1231 stops, and ended at -4.7 ps setup at SS and -9.5 ps
+hold at FF (7_2_close_func 63c1618b). Its fix step stopped in
+legalization (DPL-0036) on a new clock buffer (runs/boldo_sce-close-8.rst),
+and make ended at 02:49, 6 hours 56 minutes after it started:
+
+.. code-block:: text
+
+   signoff-tile           PASS  SIGNOFF PASS boldo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff-top            FAIL  not run, a step that it needs failed
+   check-four-state-final FAIL  not run, a step that it needs failed
+   check-latency-final    FAIL  not run, a step that it needs failed
+   check-scan-tile-final  PASS  SCAN-SHIFT PASS (boldo_tile, 2 chains)
+   check-scan-top-final   FAIL  not run, a step that it needs failed
+   check-fanout-final     FAIL  not run, a step that it needs failed
+   check-vt-tile-final    PASS  vt_share: PASS final.v: 26192 cells (LVT 6272, RVT 13403, SLVT 6517), SLVT 24.9% (limit 35%)
+   check-vt-top-final     FAIL  not run, a step that it needs failed
+   check-flat-timing      FAIL  not run, a step that it needs failed
+
+So commit 52741dc does not build a signed-off top: the run is a miss for
+the top. The closing stage's legalization now falls back as the ECO's
+does (commit 5e787bf); the whole closing stage runs again on it, and the
+run's build folder holds every database through the ECO for that.

@@ -91,3 +91,5 @@ close-6,2026-12-23,c14b257,boldo_sce,closing ECO,8.5,,3.1,0,0,8812.3,5091b1d3c71
 signoff-16,2026-12-23,3f854df,boldo_sce,sign-off,8.0,0.0,3.1,0,0,8691.2,a03f0858e529fec8,"make top-final then make signoff THREADS=14 on signoff-15's build, the closing stage run again in full (checksums equal to close-6's trial): tile SIGNOFF PASS (28); top SIGNOFF PASS (31): setup +8.0 ps SS, hold +3.1 ps FF both modes, port registers within 37.5 ps of their mean, clock pin slew 53.2 ps at TT, ir VSS 1.88%; every own check passes, flat timing hold +2.4 ps FF; pending list empty; not from an empty build folder (runs/boldo_sce-signoff-7.rst)"
 eco-7,2026-12-23,2600e1f,boldo_sce,timing ECO,-7.2,-119.1,-25.9,0,0,8760.1,edcba9bc6b8d04ee,"clean clone of 0719e23 at another path, empty build folder: tile and top to placement equal to signoff-16's build; cloning d1b6bc28, tree eff3ab50/0d77953c, groute 612e7fc2, route bc5fb456 (-82.7 ps SS), all equal to a trial's; ECO first stopped on 11,672 violations kept by the router after a DRT-1231 stop, then ran its functional step again as a new process (3d000bd; the same database with make running the step again, 2600e1f): 1,240 nets routed again, 0 violations; hold is the FF figure (runs/boldo_sce-eco-7.rst)"
 signoff-17,2026-12-23,52741dc,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff THREADS=14 in a clean clone beside the checkout, empty build folder, new machine: every tile stage equal by checksum to signoff-12's rebuild; SIGNOFF PASS, 28 checks, lock and goals among them (runs/boldo_sce-signoff-8.rst)"
+close-8,2026-12-24,52741dc,boldo_sce,closing ECO,-4.7,,-9.5,0,0,8799.4,63c1618bd5d6c991,"signoff-17's closing stage on eco-7's database (edcba9bc): functional step as close-7, three attempts by make after two DRT-1231 stops, round 1 hold -59.8 ps FF, round 2 -9.5 ps FF with 156 delay cells; then the fix step stopped on DPL-0036 at a split clock buffer's copy and the run ended; figures and checksum are the functional step's (runs/boldo_sce-close-8.rst)"
+signoff-17,2026-12-24,52741dc,boldo_sce,sign-off,,,,,,,,"make signoff from an empty build folder: tile PASS; top not signed off, since its closing stage stopped in the fix step's legalization (runs/boldo_sce-signoff-8.rst)"
