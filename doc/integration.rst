@@ -455,8 +455,10 @@ Open items
   +6.8 ps at SS). The build that gave it was not made from an empty build
   folder. The cloning stage then ordered cells by their database handles
   and did not repeat; with cells ordered by name, the committed flow builds
-  another top from cloning on, which has not been closed yet (see the
-  README). The views below are signoff-16's, and no release is tagged.
+  another top from cloning on, which has not been closed yet: a
+  ``make signoff`` from an empty build folder (signoff-17) signed the tile
+  off again and stopped in the top's closing stage (see the README). The
+  views below are signoff-16's, and no release is tagged.
 * The views in the hand-off are those of run close-6, the databases of
   signoff-16, read back by ``make handoff-readback``: the outline, the 891
   pins and their edges agree with the floorplan above.

@@ -44,9 +44,13 @@ committed files therefore do not rebuild signoff-16's design. A `make
 signoff` of commit 52741dc in a clean clone into an empty folder on a new
 machine (signoff-17, runs/boldo_sce-signoff-8.rst) gave SIGNOFF PASS for
 the tile again, with its databases equal to signoff-12's, and the top's
-databases equal to that rebuild's through the ECO (7_1_eco edcba9bc); its
-closing stage had not ended when this was written, so the design that the
-committed files build has no sign-off result yet. The global route stage still hands
+databases equal to that rebuild's through the ECO (7_1_eco edcba9bc). Its
+closing stage then stopped in the fix step's legalization (DPL-0036, on a
+new clock buffer, runs/boldo_sce-close-8.rst), so the top was not signed
+off in that run, and the design that the committed files build has no
+sign-off result yet. The closing stage's legalization now falls back to a
+wider reach on that stop, as the ECO's does; that has not yet run through
+to sign-off. The global route stage still hands
 its route on unrepaired (runs/boldo_sce-groute-7.rst). Nothing is tagged as
 a release. The RTL was frozen at commit 9348382 and has changed once since,
 for the scan head registers (see the specification's RTL freeze section).
