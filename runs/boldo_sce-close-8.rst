@@ -121,3 +121,12 @@ The fix (commit 5e787bf) gives the closing stage's legalization the same
 fallback. A change to the stage's script makes make run the whole stage
 again, its functional step included, which gives 63c1618b again at the
 cost of about 98 minutes.
+
+A trial of the fix (outside make, on the functional step's database
+63c1618b, with the stage's environment and thread counts): the fix step
+made the same edits, its legalization stopped on the same cell and went
+on within 150 um (``close: legalization stopped (DPL-0036), legalized
+again within 150 um``), and its detailed route then stopped on a pin
+without access, ``u_crossbar/bank_q[235]$_SDFF_PN0_/SE`` (net
+``scan_enable_net013244``), and asked for another attempt, as make would.
+The second attempt had not ended when this record was written.
