@@ -129,4 +129,8 @@ on within 150 um (``close: legalization stopped (DPL-0036), legalized
 again within 150 um``), and its detailed route then stopped on a pin
 without access, ``u_crossbar/bank_q[235]$_SDFF_PN0_/SE`` (net
 ``scan_enable_net013244``), and asked for another attempt, as make would.
-The second attempt had not ended when this record was written.
+The second attempt took that net's wires off first and stopped on another
+pin without access, on net ``scan_enable_net013124`` (the net of close-7's
+and this stage's first stop in the functional step), and asked for a third;
+the session ended before a third attempt could run, so the fix step's
+result on this design is not known.
