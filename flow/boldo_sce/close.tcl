@@ -55,6 +55,7 @@ foreach liberty $::env(BOLDO_FAST_LIBS) {
 set extraction_liberty [lindex $::env(BOLDO_LIBS) 0]
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
+source $::env(BOLDO_ROOT)/flow/boldo_sce/router_stops.tcl
 set ::clock_tree_built 1
 if {$step eq "shift"} {
   set ::env(BOLDO_SDC) $::env(BOLDO_ROOT)/constraints/$level.shift.sdc
@@ -1340,8 +1341,10 @@ proc stopped_nets {text} {
 # and a session started from the stopped one, as first written, held every
 # earlier attempt's database too, until the third ran out of memory. The
 # names are read from the stage log, since the
-# router prints a broken net's name outside its logger. It returns the
-# number of attempts and the nets named.
+# router prints a broken net's name outside its logger. The nets on which
+# earlier runs of the step stopped (flow/boldo_sce/router_stops.tcl) lose
+# their wires in every attempt, at the same point. It returns the number of
+# attempts and the nets named.
 proc route_unrouted {drc round} {
   global block build output attempt stopped_file
   set added {}
@@ -1362,6 +1365,11 @@ proc route_unrouted {drc round} {
       lappend added $net
     }
     puts "close: attempt $attempt, round $round: [llength $added] nets named by earlier attempts lose their wires"
+  }
+  foreach net [known_stops $output $round] {
+    if {$net ni $added} {
+      lappend added $net
+    }
   }
   file delete $drc
   set log [file readlink /proc/self/fd/1]

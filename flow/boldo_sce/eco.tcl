@@ -15,6 +15,7 @@ foreach liberty $::env(BOLDO_FAST_LIBS) {
 }
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
+source $::env(BOLDO_ROOT)/flow/boldo_sce/router_stops.tcl
 set ::clock_tree_built 1
 if {$step eq "shift"} {
   set ::env(BOLDO_SDC) $::env(BOLDO_ROOT)/constraints/$level.shift.sdc
@@ -404,7 +405,9 @@ proc stopped_nets {text} {
 # wires off before its first route. A session started from the stopped one
 # held both databases at once, and a third one ran out of memory
 # (runs/boldo_sce-close-7.rst). The names are read from the stage log, since
-# the router prints a broken net's name outside its logger.
+# the router prints a broken net's name outside its logger. The nets on which
+# earlier runs of the step stopped (flow/boldo_sce/router_stops.tcl) lose
+# their wires in every attempt, after those that the file names.
 set stopped_file $build/7_1_eco.stopped_nets
 set attempt [expr {[info exists ::env(BOLDO_ATTEMPT)] ? $::env(BOLDO_ATTEMPT) : 1}]
 set named {}
@@ -426,6 +429,15 @@ if {$attempt > 1} {
   puts "eco: attempt $attempt, [llength $named] nets named by earlier routes lose their wires, $unrouted nets without wires"
 } else {
   file delete $stopped_file
+}
+set known [known_stops 7_1_eco route]
+if {[llength $known]} {
+  foreach net $known {
+    if {$net ni $named} {
+      lappend named $net
+    }
+  }
+  set unrouted [llength [unrouted_nets]]
 }
 set threads [ord::thread_count]
 set_thread_count $::env(BOLDO_ROUTE_THREADS)
