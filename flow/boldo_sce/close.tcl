@@ -777,12 +777,17 @@ proc clock_source {net} {
 }
 
 # Late port registers far from their clock net's driver. A register more
-# than 50 um from that driver and later than the port target moves to the
-# output net of the nearest clock buffer within 30 um whose register sinks
-# arrive within the target of the port registers' mean. In signoff-14,
-# scan_head_q[12] hung 117 um from its driver, 92 ps late, with a leaf
-# buffer 24 um away.
-proc near_leaf_port_registers {} {
+# than min_distance from that driver (50 um in the fix step) and later than
+# the port target moves to the output net of the nearest clock buffer within
+# 30 um whose register sinks arrive within the target of the port registers'
+# mean. In signoff-14, scan_head_q[12] hung 117 um from its driver, 92 ps
+# late, with a leaf buffer 24 um away. The trim step asks for 30 um, so that
+# a register moves only to a leaf nearer than its own driver: in signoff-18
+# the fix step's copy of a slow leaf, clkbuf_5_1_0_clk_regs_split_split,
+# found no free site at the centre of its sinks, the legalizer put it 37 um
+# north of them, and its 11 loader port registers, 38 to 44 um from it,
+# arrived 61.3 ps after the mean at SS against 47.2 ps.
+proc near_leaf_port_registers {{min_distance 50.0}} {
   global block port_target units
   sta::worst_slack_cmd max
   set clock_pins {}
@@ -838,7 +843,7 @@ proc near_leaf_port_registers {} {
     lassign [$iterm getAvgXY] ok x y
     lassign [$driver getAvgXY] ok driver_x driver_y
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
-    if {$distance <= 50.0} continue
+    if {$distance <= $min_distance} continue
     set candidates {}
     set source [clock_source $net]
     foreach leaf $leaves {
@@ -1502,10 +1507,11 @@ if {$step eq "fix"} {
   }
   set max_rounds 0
 }
-# The trim step, a session of its own on the fix step's wires: the registers
-# whose clock now comes earlier shed the delay cells that setup can no
-# longer pay for, and hold and setup are mended where the new clock wires
-# moved them. It is a session of its own because the detailed router, once
+# The trim step, a session of its own on the fix step's wires: late port
+# registers whose clock driver hangs away from them move to a nearer leaf
+# (see near_leaf_port_registers), the registers whose clock now comes
+# earlier shed the delay cells that setup can no longer pay for, and hold
+# and setup are mended where the new clock wires moved them. It is a session of its own because the detailed router, once
 # run, keeps the cells that it has read: a cell removed after it in the same
 # session stopped the next route with a crash in pin access.
 if {$step eq "trim"} {
@@ -1515,6 +1521,7 @@ if {$step eq "trim"} {
   snapshot
   global_route -start_incremental
   set lines {}
+  lappend lines {*}[near_leaf_port_registers 30.0]
   lappend lines {*}[trim_hold_cells]
   lappend lines {*}[repair_setup]
   lappend lines {*}[repair_hold trim $hold_target {} $tile_hold_margin]
