@@ -447,18 +447,16 @@ The beat formats and the pass order are in the specification. In short:
 Open items
 ==========
 
-* Both levels give SIGNOFF PASS in run signoff-16 (commit 3f854df), with
-  an empty pending list: setup +8.0 ps at SS and hold +3.1 ps at FF in both
-  modes at the top, static IR drop 1.88% on ``VSS`` and 1.35% on ``VDD``
-  against its 2.2% share with the bump feed described above, and the flat
-  timing check across both levels passing (hold +2.4 ps at FF, setup
-  +6.8 ps at SS). The build that gave it was not made from an empty build
-  folder. The cloning stage then ordered cells by their database handles
-  and did not repeat; with cells ordered by name, the committed flow builds
-  another top from cloning on, which has not been closed yet: a
-  ``make signoff`` from an empty build folder (signoff-17) signed the tile
-  off again and stopped in the top's closing stage (see the README). The
-  views below are signoff-16's, and no release is tagged.
+* Both levels give SIGNOFF PASS in run signoff-19 (commit 8538b50), with
+  an empty pending list: setup +12.9 ps at SS and hold +3.8 ps at FF
+  (func) and +4.0 ps (shift) at the top, port registers within 31.2 ps of
+  their mean clock arrival, static IR drop 1.88% on ``VSS`` and 1.36% on
+  ``VDD`` against its 2.2% share with the bump feed described above, and
+  the flat timing check across both levels passing (hold +3.5 ps at FF,
+  setup +12.9 ps at SS). Its stages before the closing stage were built
+  from an empty build folder in signoff-18 (commit 6e6f537); one
+  ``make signoff`` of 8538b50 from an empty folder has not yet been run,
+  and no release is tagged.
 * The views in the hand-off are those of run close-6, the databases of
   signoff-16, read back by ``make handoff-readback``: the outline, the 891
   pins and their edges agree with the floorplan above.

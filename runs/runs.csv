@@ -93,3 +93,7 @@ eco-7,2026-12-23,2600e1f,boldo_sce,timing ECO,-7.2,-119.1,-25.9,0,0,8760.1,edcba
 signoff-17,2026-12-23,52741dc,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff THREADS=14 in a clean clone beside the checkout, empty build folder, new machine: every tile stage equal by checksum to signoff-12's rebuild; SIGNOFF PASS, 28 checks, lock and goals among them (runs/boldo_sce-signoff-8.rst)"
 close-8,2026-12-24,52741dc,boldo_sce,closing ECO,-4.7,,-9.5,0,0,8799.4,63c1618bd5d6c991,"signoff-17's closing stage on eco-7's database (edcba9bc): functional step as close-7, three attempts by make after two DRT-1231 stops, round 1 hold -59.8 ps FF, round 2 -9.5 ps FF with 156 delay cells; then the fix step stopped on DPL-0036 at a split clock buffer's copy and the run ended; figures and checksum are the functional step's (runs/boldo_sce-close-8.rst)"
 signoff-17,2026-12-24,52741dc,boldo_sce,sign-off,,,,,,,,"make signoff from an empty build folder: tile PASS; top not signed off, since its closing stage stopped in the fix step's legalization (runs/boldo_sce-signoff-8.rst)"
+signoff-18,2026-12-24,6e6f537,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff THREADS=14 in a clean clone, empty build folder, new machine: every tile stage equal by checksum to signoff-17; SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-9.rst)"
+signoff-18,2026-12-24,6e6f537,boldo_sce,sign-off,11.5,,3.8,0,0,8694.5,c8409b85e87ef01b,"same run: top stages through the ECO equal to signoff-17 by checksum, closing stage with no DRT-1231 stop (7_2_close_func 76330cfe); SIGNOFF FAIL on clocks alone: port skew 61.3 ps at SS against 47.15, 11 loader registers on a leaf copy legalized 37 um from them; own checks all pass (runs/boldo_sce-signoff-9.rst)"
+signoff-19,2026-12-24,8538b50,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff on signoff-18's build: tile unchanged, SIGNOFF PASS again, 28 checks (runs/boldo_sce-signoff-9.rst)"
+signoff-19,2026-12-24,8538b50,boldo_sce,sign-off,12.9,,3.8,0,0,8694.1,197e0e38100377af,"make signoff on signoff-18's build, closing stage onwards redone (trim step moves late port registers to a nearer leaf): SIGNOFF PASS, 31 checks, port skew 31.2 ps at SS; every own check passes; not from an empty folder; 7_2_close_func 63c1618b, not signoff-18's 76330cfe (runs/boldo_sce-signoff-9.rst)"
