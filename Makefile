@@ -95,6 +95,8 @@ scan-cases:
 own-checks: vt-share
 	scripts/four_state.sh rtl
 	tests/cases/four_state/run.sh
+	scripts/reg_port_check.sh
+	tests/cases/reg_port/run.sh
 	tests/cases/flat_timing/run.sh
 
 # Continuous integration: function in the background, the tile's flow to
