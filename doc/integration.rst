@@ -13,10 +13,8 @@ specification. These notes cover what the chip needs to place, clock,
 reset, power and test it.
 
 The memories have typical-only Liberty views, so every timing and power
-figure that rests on them is an estimate. The top has not yet been signed
-off, and the current build has no final database of it yet. Figures that
-only the final run of both levels can give are marked "to be measured on
-the final run".
+figure that rests on them is an estimate. The sign-off status of both
+levels is given under Open items.
 
 
 Hand-off
@@ -98,8 +96,7 @@ Placing the block
 The outline is 648.0 x 129.6 um (83,980.8 um2, 5.00:1), within the
 specification's limit of 84,000 um2, and the core is 2.16 um inside every
 edge. The outline and the pin positions below are taken from the floorplan
-of the current flow, commit 3812096. The routed block has not yet been
-signed off.
+of the current flow, commit 3812096.
 
 The block is placed R0, its long edges north and south. The north edge
 abuts the neighbor-map builder, which the 330 ps budget of the ``nbr_`` port

@@ -188,8 +188,8 @@ these cases:
      - until the chunk two before it in stream order has had its last weight
        read
    * - the next pass's weights are expected
-     - until its map is sorted, and for at least three cycles after the
-       previous pass's last weight beat
+     - until its map is sorted, and in the three cycles after the previous
+       pass's last weight beat
    * - parameter or feature beats are expected
      - until the previous pass's last step is four cycles past, so from the
        last cycle of that step (cycle 0) up to cycle 5
@@ -207,8 +207,10 @@ was. Where weights are expected such a beat costs two cycles, as a weight beat
 does, and elsewhere one.
 
 South, results. A pass returns 64 beats in row order once all 64 of its results
-are in its map buffer and the previous pass has drained. Passes return in order,
-one beat a cycle while ``res_ready`` is high. When ``res_ready`` has been low
+are in its map buffer and the previous pass has drained. Counting the last cycle
+of a pass's last step as cycle 0, row 0 is offered in cycle 64 when the previous
+pass has drained. Passes return in order, one beat a cycle while ``res_ready``
+is high. When ``res_ready`` has been low
 while a beat waited, ``res_valid`` can be low for one cycle after it returns.
 
 
@@ -288,7 +290,8 @@ Addresses are 8-bit word addresses. Bits not listed read 0.
      - RO
      - bit 31 valid (map buffer m is sorted, kept until its pass has issued its
        last step), bits 7:0 pass number of the map in buffer m (maps received
-       since the core reset, from 0, modulo 256, set at the map's first beat)
+       since the core reset, from 0, modulo 256, set at the map's first beat and
+       kept until the next, 0 after a core reset)
    * - 0x10 + 8m + g
      - GROUP_KEEP m g
      - RO
@@ -299,7 +302,8 @@ Addresses are 8-bit word addresses. Bits not listed read 0.
 Map buffer states in STATUS are 0 free, 1 filling or sorting (from the map's
 first beat until its sort ends), 2 sorted (until its pass's first step), and 3 in
 use (issuing, collecting or draining, until the drain has read the last row into
-``res_data``). The buffer reads 0 from two cycles later, whether or not that last
+``res_data``). The buffer turns 3 one cycle after issuing rises, so a read in
+that cycle shows issuing with the buffer still sorted. The buffer reads 0 from two cycles later, whether or not that last
 beat has been taken. PASS_CYCLES of a dense pass without bank conflicts is
 13,824, and a bench measures ``dense_tile_cycles`` through it.
 MAP_STATUS m and its eight GROUP_KEEP registers stay unchanged from the sort
@@ -472,12 +476,20 @@ Outcomes where requests meet
    * - a beat of the wrong type while ``ld_ready`` is high
      - Taken, dropped and counted. The position does not move.
    * - request on ``reg_`` while ``reg_rst_n`` is asserted
-     - Not seen, and ``reg_ack`` stays low. A request still held high when the
-       reset ends is performed then and acknowledged.
+     - A request raised before E4 of the register-port reset is treated as an
+       access that the reset meets (below). From E4 on it is not seen, and
+       ``reg_ack`` stays low. A request still held high when the reset ends
+       is performed then and acknowledged.
    * - request on ``reg_`` while ``rst_n`` is asserted, or pending when it is
        asserted
      - Acknowledged after the core reset ends, with ``reg_rdata`` 0 and
-       without being performed. An access that the core had performed just
+       without being performed. A request that the core had answered before
+       E4 of its reset was performed. If the ``reg_clk`` side had sampled
+       that answer before E4, the request is acknowledged within two
+       ``reg_clk`` cycles of E4, while the core reset may still be asserted,
+       with the value read (for a write, the old value). Otherwise it is
+       acknowledged after the core reset ends, with 0. Either way
+       ``reg_rdata`` holds one of the two words whole. A write performed just
        before the reset is undone by it. The core then performs a request
        only after it has seen ``reg_req`` low. ID reading 0 thus shows that
        the core was in reset.
@@ -494,9 +506,13 @@ Outcomes where requests meet
      - ``nbr_ready`` rises in that cycle, so a neighbor beat is taken as row 0
        of map 0. ``ld_ready`` stays low until map 0 is sorted, since the first
        beat expected is a weight beat. ``res_valid`` is low.
-   * - register request in the first cycle after the core reset ends
-     - A request raised after the core reset ends is performed normally and
-       sees the reset values (CONTROL 1, counters 0, MAP_STATUS not valid).
+   * - register request near the end of the core reset
+     - The core decides by the cycle in which its synchronized request
+       arrives, not by the pins. A request raised from one core cycle before
+       ``rst_n`` rises until E5 of the release is either answered 0 without
+       being performed or performed. One raised later is performed normally.
+       A performed request sees the reset values (CONTROL 1, counters 0,
+       MAP_STATUS not valid).
    * - register request in the first cycle after ``reg_rst_n`` ends
      - Performed and acknowledged normally. If the core side was still
        completing an earlier phase, the acknowledge comes a few cycles later.

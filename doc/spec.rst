@@ -585,8 +585,8 @@ Each clock domain has its own active-low reset input, ``rst_n`` for the core
 uses a synchronous reset taken from its domain's reset pipeline, because ASAP7
 has no scan flop with an asynchronous reset. Only the two synchronizer flops of
 each ``boldo_reset_sync`` reset asynchronously. The flops of ``boldo_sync``,
-the pipeline flops p1 to p3 below and the scan head registers (``scan_head_q``)
-have no reset.
+the pipeline flops p1 to p3 below, the scan head registers (``scan_head_q``) and
+the register port's held request and answer data have no reset.
 
 The pipeline has the two synchronizer flops and then three plain flops, p1, p2
 and p3. The port flags (``nbr_ready``, ``ld_ready``, ``res_valid`` and
@@ -636,9 +636,13 @@ has not been taken. After the reset the next map is pass 0 and goes into map
 buffer 0, the next chunk into weight buffer 0, and ``ld_`` expects a pass's first
 chunk, with ``ld_ready`` low until map 0 is sorted. The registers return to
 their reset values. A register request that is pending when the core reset
-starts, or raised while it lasts, is acknowledged after the core reset ends,
-with ``reg_rdata`` 0 and without being performed. The core then performs a
-request only once it has seen ``reg_req`` low.
+starts, or raised while it lasts, is acknowledged with ``reg_rdata`` 0 and
+without being performed, unless the core answered it just before the reset
+(the table below). The core decides by the cycle in which its synchronized
+request arrives, so a request raised from one core cycle before ``rst_n`` rises
+until E5 of the release is either answered 0 without being performed or
+performed. After the reset the core performs a request only once it has seen
+``reg_req`` low.
 
 A register-port reset alone (``reg_rst_n``) drops ``reg_ack`` and returns the
 port's own side of the handshake to idle. The core side completes its phase
@@ -676,12 +680,15 @@ in the table above.
      - 0 from E3
      - 0 until a request is performed
      - The handshake goes on. A request that waits for its answer is
-       acknowledged after the core reset ends.
+       acknowledged after the core reset ends. One that the core answered
+       before E4 is acknowledged within two ``reg_clk`` cycles of E4 if that
+       answer was sampled before E4, and otherwise after the reset ends.
    * - ``reg_rdata``
      - ``reg_clk``
      - 0 from E4
      - 0 until the first acknowledge
-     - Holds. The answer to a request that meets the core reset is 0.
+     - Holds until that acknowledge, which loads 0, or the value read if
+       the answer was sampled before E4, always as a whole word.
    * - ``scan_out[0]`` to ``scan_out[15]``
      - ``clk``
      - constant from E4
@@ -695,8 +702,8 @@ in the table above.
 
 With ``scan_en`` low, ``scan_out[n]`` shows the last register of chain n,
 which belongs to that chain's clock domain. Its level carries no meaning
-outside scan. The stitching picks that register from the layout, and every
-register that can end a chain has a reset. Chain 16 thus comes out of reset on
+outside scan. The stitching picks that register from the layout and never
+ends a chain on a register without a reset. Chain 16 thus comes out of reset on
 ``reg_clk``, four register-port cycles (16 ns) into ``reg_rst_n``, which is
 later than eight core cycles.
 
@@ -721,7 +728,13 @@ The register port is a four-phase request/acknowledge handshake on ``reg_clk``,
 which is asynchronous to ``clk``. The request crosses into the core through a
 two-flop synchronizer, the core performs the access in one cycle, and the
 acknowledge crosses back through another. Address and write data are held while
-the request is up, so they cross as stable data. The registers live in the core
+the request is up, and the read data while the answer is up, so they cross as
+stable data. Neither has a reset. A reset drops its own side's level, but the
+other side may have sampled that level already and takes the data two of its
+own cycles later, so the data must not change under a reset. After a core
+reset the next answer is written at least 11 core cycles (10.4 ns) after E4,
+the earliest the reset can end plus the copy and answer cycles, which is more
+than two ``reg_clk`` cycles (8.0 ns). The registers live in the core
 domain. The handshake phases, the register map and the outcome of accesses that
 meet other events are given in the interface specification.
 
@@ -779,8 +792,9 @@ with 17 chains at the top.
   The head register stands in the RTL, so the tiles' ``scan_in`` pins have
   the same driver in the RTL and in the netlist.
 * Chain 16 holds the ``reg_clk`` registers.
-* Synchronizer flops (``boldo_sync`` and the first two flops of
-  ``boldo_reset_sync``) are on no chain.
+* Every flop of ``boldo_sync`` and ``boldo_reset_sync``, the pipeline flops
+  p1 to p3 included, is on no chain, and neither are the copies of the core
+  reset register that cloning makes.
 * The test enable of every clock gate is ``scan_en``.
 * ``scan_mode`` makes the reset pipelines follow their reset inputs, so the
   resets are controlled from the pins during test.
@@ -821,17 +835,17 @@ logic.
 
                                   north: nbr_ pins
   +--------+--------+--+----+-----------------------------+----+--+--------+--------+
-  | tile 3 | tile 2 |  |    |  nbr map 0   |  nbr map 1   |    |  | tile 6 | tile 7 |
+  | tile 0 | tile 1 |  |    |  nbr map 0   |  nbr map 1   |    |  | tile 5 | tile 4 |
   |   MX   |   MX   |  | WB |     MY       |     R0       | WB |  |   MX   |   MX   |
   |==== spine band ====| 0  |======= crossbar band =======| 1  |==== spine band ====|
-  | tile 1 | tile 0 |  | MY | FB FB  FB FB  FB FB  FB FB  | R0 |  | tile 4 | tile 5 |
+  | tile 2 | tile 3 |  | MY | FB FB  FB FB  FB FB  FB FB  | R0 |  | tile 7 | tile 6 |
   |   R0   |   R0   |  |    | four pairs, MY and R0       |    |  |   R0   |   R0   |
   +--------+--------+--+----+-----------------------------+----+--+--------+--------+
   west: reg_ pins        south: clk, rst_n, ld_, res_ pins          east: scan_ pins
 
-WB marks a weight buffer and FB a feature bank. Tiles 0 and 4 sit in the south
-row next to the centre, 1 and 5 in the south row at the ends, 2 and 6 in the
-north row next to the centre, and 3 and 7 in the north row at the ends.
+WB marks a weight buffer and FB a feature bank. Tiles 0 and 4 sit in the north
+row at the wings' ends, 1 and 5 in the north row next to the centre, 2 and 6 in
+the south row at the ends, and 3 and 7 in the south row next to the centre.
 
 Outline
 -------
@@ -1188,7 +1202,7 @@ are in ps, the SDC's unit on ASAP7.
      - 155
      - 450
 
-Two rows do not fit this budget. In ``shift``, ``scan_en`` is held at 1, and the
+Two rows do not fit this budget. In ``shift``, ``scan_en`` is left free, and the
 top's side of ``rst_n`` and ``scan_in`` carries its own 3.0 ns port budget and
 the crossing from the pins, about 3.6 ns against the 450 ps budget. The top is
 timed with the tile's timing view, which gives the tile's own input delay, so
@@ -1222,6 +1236,13 @@ Changes since the freeze:
        RTL did not connect there, so sign-off's equivalence found 16 macro
        inputs different from the synthesized netlist (``equiv`` and ``rtl``,
        run boldo_sce-signoff-2)
+   * - No reset on the register port's held request (``hold_write_q``,
+       ``hold_addr_q``, ``hold_wdata_q``) and answer data (``answer_data_q``)
+       (``boldo_reg_port``)
+     - A reset cleared that data while the other clock domain, having
+       sampled its level, could still take it. The register-port check
+       (scripts/reg_port_check.sh) fails on the earlier RTL with the answer
+       data changed under the load.
 
 Targets
 =======

@@ -3,6 +3,9 @@
 // and data, and raises a level that crosses into clk through a synchronizer.
 // The core side performs the access once, answers with its own level, and
 // holds the read data until the next access, so both crossings are qualified.
+// The held request and the answer data have no reset. A reset drops a level
+// that the other side may already have sampled, and that side still takes the
+// data up to two of its own edges later, so the data must not change then.
 module boldo_reg_port (
   // reg_clk side
   input  logic        reg_clk,
@@ -53,9 +56,6 @@ module boldo_reg_port (
     if (!reg_domain_rst_n) begin
       port_state_q <= PORT_IDLE;
       request_level_q <= 1'b0;
-      hold_write_q <= 1'b0;
-      hold_addr_q <= '0;
-      hold_wdata_q <= '0;
       reg_rdata <= '0;
     end else begin
       case (port_state_q)
@@ -127,7 +127,6 @@ module boldo_reg_port (
       access_write_q <= 1'b0;
       access_addr_q <= '0;
       access_wdata_q <= '0;
-      answer_data_q <= '0;
     end else if (!request_sync) begin
       armed_q <= 1'b1;
       captured_q <= 1'b0;

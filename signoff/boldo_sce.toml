@@ -52,8 +52,10 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched in the layout, each tile chain entered from its head register"
 
 # Register port: the requested level and the answer level cross through
-# two-flop synchronizers, and address, data and read data are held while
-# the level is up
+# two-flop synchronizers. Address, write data and read data are written only
+# as their level rises and have no reset, so a reset that drops the level
+# while the other side has already sampled it leaves them unchanged until
+# that side has taken them.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request_level_q", "u_reg_port.answer_level_q"]
@@ -62,7 +64,7 @@ reason = "four-phase request and answer levels"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_write_q", "u_reg_port.hold_addr_q", "u_reg_port.hold_wdata_q", "u_reg_port.answer_data_q"]
-reason = "held stable while the synchronized request or answer level is up"
+reason = "written as the request or answer level rises, not reset, held until the other side has taken them"
 
 [[crossing]]
 scheme = "reset"

@@ -121,6 +121,27 @@ foreach name [instances_of boldo_tile] {
 }
 set chains [lsort -integer -index 0 [lsort -integer -index 1 $chains]]
 
+# Chain ends
+# scan_out shows a chain's last flop in mission mode as well, and it must be
+# constant once the reset has acted. The register port's held request and
+# answer data have no reset, so when one of them would end a chain, the last
+# flop with a reset before it is moved to the end.
+proc end_on_reset {flops} {
+  set last [expr {[llength $flops] - 1}]
+  while {$last >= 0 && [regexp {(hold_write_q|hold_addr_q|hold_wdata_q|answer_data_q)} [[lindex $flops $last] getName]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "chains: no flop with a reset to end the chain"
+  }
+  if {$last == [llength $flops] - 1} {
+    return $flops
+  }
+  set end [lindex $flops $last]
+  puts "chains: [$end getName] moved to the chain's end, past [expr {[llength $flops] - 1 - $last}] flops without a reset"
+  return [concat [lreplace $flops $last $last] [list $end]]
+}
+
 # Stripes of whole leaves, north to south, each one sixteenth of the flops,
 # so that a leaf is split only at a stripe's edge
 set count [llength $core_flops]
@@ -196,6 +217,7 @@ foreach entry $chains {
   $head_input disconnect
   $head_input connect $data
 
+  set ordered [end_on_reset $ordered]
   stitch_chain [$tile_output getNet] $ordered "scan_out\[$chain\]"
   puts "scan chain $chain: tile [$tile getName], stripe $stripe, [llength $ordered] top flops[expr {$by_tree ? " along the tree" : ""}]"
   incr stripe
@@ -205,5 +227,6 @@ if {$by_tree} {
 } else {
   set register_order [snake [dict keys $register_flops]]
 }
+set register_order [end_on_reset $register_order]
 stitch_chain [[$block findBTerm "scan_in\[16\]"] getNet] $register_order "scan_out\[16\]"
 puts "scan chain 16: [dict size $register_flops] reg_clk flops"

@@ -60,6 +60,7 @@ commit 9348382 and has changed once since, for the scan head registers
 | scan shift through every chain | own check | both chains of the tile and all 17 of the top shift cleanly on the final netlists | scripts/scan_shift.sh, signoff-19, 8538b50 |
 | flat timing across both levels | own check | passes: hold +3.5 ps at FF, setup +12.9 ps at SS, both modes | scripts/flat_timing.sh, signoff-19, 8538b50 |
 | no output unknown after reset, as the specification's reset table gives | own check | passes on the RTL and on the final netlists | scripts/four_state.sh, signoff-19, 8538b50 |
+| register port's crossing data unchanged from the other side's first sample of its level to its use, under resets of either domain | own check | passes on the RTL: 8,000 swept resets, 1,598 answer loads and 194 request copies with a reset edge between sample and use | scripts/reg_port_check.sh |
 
 Figures that rest on the fakeram Liberty views, which are typical-only, are
 estimates.
