@@ -857,6 +857,11 @@ module boldo_tb;
     check_group_keep(1, 1);
     index_errors = int'(expect_file[EXPECT_MAP_INDEX_ERRORS] + expect_file[EXPECT_MAP_INDEX_ERRORS + 1]);
     expect_register(ADDR_INDEX_ERRORS, 32'(index_errors), "INDEX_ERRORS after two maps");
+
+    // A write to STATUS, one address bit away from INDEX_ERRORS, leaves the count
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 32'(MAP_SORTED << 6 | MAP_SORTED << 4), "STATUS");
+    expect_register(ADDR_INDEX_ERRORS, 32'(index_errors), "INDEX_ERRORS after a write to STATUS");
+
     expect_write(ADDR_INDEX_ERRORS, 32'h0, 32'(index_errors), "INDEX_ERRORS");
     expect_register(ADDR_INDEX_ERRORS, 32'h0, "INDEX_ERRORS after clearing");
 
@@ -965,6 +970,11 @@ module boldo_tb;
       fail($sformatf("BEAT_ERRORS %0d before the clear and %0d after, expected %0d in all", beat_cleared, value,
                      expect_file[EXPECT_BEAT_ERRORS]));
     end
+
+    // Likewise PASS_COUNT and BEAT_ERRORS
+    expect_write(ADDR_PASS_COUNT, 32'hFFFF_FFFF, 32'h2, "PASS_COUNT");
+    expect_register(ADDR_BEAT_ERRORS, value, "BEAT_ERRORS after a write to PASS_COUNT");
+
     expect_write(ADDR_BEAT_ERRORS, 32'h5A5A, value, "BEAT_ERRORS");
     expect_register(ADDR_BEAT_ERRORS, 32'h0, "BEAT_ERRORS after clearing");
     reg_read(ADDR_INDEX_ERRORS, value);
