@@ -68,7 +68,7 @@ First review
        not face north without being turned.
      - serious
      - The outline is derived from both utilizations and the synthesized areas (648.0 x 129.6 um
-       at 52%, 683.1 x 136.62 um at 40% since the first global routes). The
+       at 52%). The
        banks stand as mirrored pairs sharing pin channels, and each wing has
        one shared result bus, about 370 band wires (56% of the tracks).
      - floorplan check in CI, first placement run

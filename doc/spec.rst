@@ -893,16 +893,12 @@ sorter's order and keep tables, the issue unit's neighbour rows, the parameter
 registers and the spine stages are all registers (10,627 flops), and every
 flop brings an inverter, since the kit's flop has only QN.
 
-At the starting 52% the die was 648.0 x 129.6 um with a spine band 19.44 um
-high, and the top did not route. Its clock tree and repairs took the cell area
-from 7,750 to 9,051 um2, the centre's logic spilled into the bands, and global
-routing ended with 20,054 overflows in the bands and the centre
-(runs/boldo_sce-route-1.rst). The top is therefore sized for 40%. The die is
-683.1 x 136.62 um (5.00:1), the centre column 199.26 um wide and the spine
-band 26.46 um high, and the top's utilization is 40.7% with scan flops
-(build/boldo_sce/reports/floorplan.rpt, commit 1d2e828). The floorplan stage
-writes that report with the outline, band height and track use it derived,
-and our own check holds the placed design to 58% and 40%.
+The floorplan stage sizes the top for 52% from its synthesized area. The die
+is 648.0 x 129.6 um (5.00:1), the centre column 164.16 um wide and the spine
+band 19.44 um high, and the top's utilization is 49.8%, 52.2% with scan flops
+(floorplan report of run signoff-20, commit 8d0aff4). The stage writes that
+report with the outline, band height and track use it derived, and our own
+check holds the placed design to 58% and 52%.
 
 Memories
 --------
@@ -934,8 +930,8 @@ horizontal layers M4 (48 nm pitch) and M6 (64 nm), 18 / 0.048 + 18 / 0.064 = 375
 + 281 = 656 tracks, so the band is about 56% full. Over a weight buffer M4 is
 blocked, and the band's wires cross the buffer's 16.7 um width on M6 spread over
 its 84 um height (1,312 tracks, about 28% used). The floorplan report of the
-40% outline counts 376 wires a wing against 964 M4 and M6 tracks in the
-26.46 um band (39%).
+52% outline counts 376 wires a wing against 707 M4 and M6 tracks in the
+19.44 um band (53%).
 
 Stage 1 at the centre end of each band drives the stage-2 copies beside its four
 tiles, at most about 200 um away. With the estimates of the port budgets below
@@ -1288,7 +1284,7 @@ runs and are not repeated here.
      - sign-off size
    * - utilization
      - tile 58%, top 52% with its SRAMs at the start, channels at most
-       12 um. The top is sized for 40% since its first global route.
+       12 um
      - own floorplan check
    * - outline
      - 5:1, long edges north and south, one tile outline for all eight

@@ -50,7 +50,7 @@ commit 9348382 and has changed once since, for the scan head registers
 | feature read to accumulator update | at most 11 cycles, equal in all tiles | 8 in all eight tiles, equal to the model | scripts/latency.py on the final netlists of signoff-19, 8538b50 |
 | tile cells (planned 24,000) | sign-off size | 23,250 synthesized, 26,192 final | runs/synthesis-1.rst, signoff-12 |
 | top cells (planned 17,000) | sign-off size: 1.5 x 34,000 logic cells | 56,196 synthesized, 49,239 logic cells | signoff-18, 6e6f537 |
-| utilization | tile 58%, top 52% at the start | tile 58.0%; top 52.3% after placement in its 52% outline | flow reports: place-10, 3812096; place-7, 937c9f8 |
+| utilization | tile 58%, top 52% at the start | placed: tile 58.0%, top 52.3%; floorplan reports, with scan flops: tile 58.7%, top 52.2% | scripts/check_floorplan.tcl on the placed databases and the floorplan stages' reports, signoff-20, 8d0aff4 |
 | outline | 5:1, one tile outline; die at most 84,000 um2 (top), 6,120 um2 (tile) | top 648.0 x 129.6 um (83,981 um2); tile 115.56 x 52.92 um (6,115 um2) | signoff-19, 8538b50; signoff-18, 6e6f537 |
 | layers | tile M6, top M7, power M8 and M9 | nothing above M6 in the tile, above M7 in the top (sign-off routing) | signoff-18, 6e6f537; signoff-19, 8538b50 |
 | static IR drop | 0.8% tile, 2.2% top | tile 0.33% at 8.26 mW; top VSS 1.88%, VDD 1.36% at 187.9 mW, fed along each bump pad (2.72% on VSS fed at the pads' centre lines, signoff-13) | signoff-18, 6e6f537; signoff-19, 8538b50 |
