@@ -40,6 +40,20 @@ set_max_fanout 24 [current_design]
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -resistance 0.028 -capacitance 0.205
 
+# Legalization
+# A repeater that repair_design puts over a tile, where the legalizer's
+# default reach finds no row, stops it (DPL-0036, runs/boldo_sce-signoff-10.rst).
+# It then goes to the nearest free site within 150 um, as in the ECO stage.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "cts: legalization stopped ($message), legalized again within 150 um"
+    detailed_placement -max_displacement {150 150}
+  }
+}
+
 # Worst slew, pins over the kit's 320 ps and largest fanout on the scan
 # enable network, followed from the port through its buffers
 proc scan_enable_line {label} {
@@ -302,7 +316,7 @@ if {$step eq "tree"} {
     $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
     incr gates_placed
   }
-  detailed_placement
+  legalize
 
   # Register tree
   # LVT buffers as for the flops, with a BUFx12f root at each clock pin
@@ -593,7 +607,7 @@ if {$step eq "tree"} {
     }
   }
 
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 
   # Scan chains along the tree
@@ -638,7 +652,7 @@ if {$step eq "tree"} {
   drop_unloaded_buffers
   estimate_parasitics -placement
   repair_design
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   set hold_after [short_scan_inputs]
   set chain_line [format "%-14s  scan inputs short of hold %d in stripes, %d along the tree" "shift, chains" $hold_before $hold_after]
