@@ -478,9 +478,30 @@ if {[file exists $reports/eco.drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $drc]]
   close $drc
 }
+# A violation that the router's iterations did not clear (signoff-20: one
+# M2 spacing marker between a wire and a map buffer's blockage, left after
+# the last iteration) goes the way of a stop: its nets lose their wires in
+# another attempt, which routes them afresh.
 if {$markers} {
-  write_db $build/7_1_eco.failed.odb
-  error "eco: $markers violations remain after detailed routing, see $reports/eco.drc.rpt"
+  set drc [open $reports/eco.drc.rpt]
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ni $named && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $drc
+  if {![llength $nets] || $attempt >= 6} {
+    write_db $build/7_1_eco.failed.odb
+    error "eco: $markers violations remain after detailed routing in attempt $attempt, see $reports/eco.drc.rpt"
+  }
+  set names [lsort [lmap net [concat $named $nets] {$net getName}]]
+  set file [open $stopped_file w]
+  puts $file [join $names \n]
+  close $file
+  puts "eco: $markers violations remain after detailed routing, [llength $nets] nets at them; the functional step runs again with [llength $names] named nets (exit status 3)"
+  exit 3
 }
 global_connect
 check_supplies eco

@@ -19,7 +19,15 @@
 #   third attempt gave 7_2_close_func 63c1618b.
 # - 7_2_close_fix: the trial in runs/boldo_sce-close-8.rst, on
 #   7_2_close_func 63c1618b; its third attempt did not run.
+# - 7_1_eco: signoff-20 (runs/boldo_sce-signoff-10.rst), on 7_route
+#   546ff3ca: two stops (net285, scan_enable_net013246), then one spacing
+#   violation on u_spine/_1446_ that the router's iterations left.
+# The close entries name nets of the design before the register port's
+# change (commit 54a4b96).
 set router_stops {
+  7_1_eco {
+    route {net285 scan_enable_net013246 u_spine/_1446_}
+  }
   7_2_close_func {
     1 {scan_enable_net013124 u_spine/_0148_}
   }
