@@ -444,19 +444,15 @@ The beat formats and the pass order are in the specification. In short:
 Open items
 ==========
 
-* Both levels give SIGNOFF PASS in run signoff-19 (commit 8538b50), with
-  an empty pending list: setup +12.9 ps at SS and hold +3.8 ps at FF
-  (func) and +4.0 ps (shift) at the top, port registers within 31.2 ps of
-  their mean clock arrival, static IR drop 1.88% on ``VSS`` and 1.36% on
-  ``VDD`` against its 2.2% share with the bump feed described above, and
-  the flat timing check across both levels passing (hold +3.5 ps at FF,
-  setup +12.9 ps at SS). Its stages before the closing stage were built
-  from an empty build folder in signoff-18 (commit 6e6f537); one
-  ``make signoff`` of 8538b50 from an empty folder has not yet been run,
-  and no release is tagged.
-* The views in the hand-off are those of run close-6, the databases of
-  signoff-16, read back by ``make handoff-readback``: the outline, the 891
-  pins and their edges agree with the floorplan above.
+* The current design is not signed off. Its register port changed after
+  signoff-19 (commit 54a4b96), and its top has not yet been through the
+  timing ECO, closing, finishing and sign-off (run signoff-20). The tile is
+  unchanged and gives SIGNOFF PASS. The design before that change gave
+  SIGNOFF PASS for both levels in run signoff-19 (commit 8538b50), and the
+  figures in these notes that name a run are of that design or earlier.
+* The hand-off was last built from the views of run close-6 (the databases
+  of signoff-16), a design before the register port change. It must be
+  built again from the current design's final databases.
 * The memories' Liberty views are typical-only, and their cells are empty in
   the GDS. Chip-level DRC and LVS must take them as the kit's black boxes.
 * The Liberty views carry no supply pin attributes, and list ``VDD`` and

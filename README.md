@@ -10,35 +10,41 @@ offsets, and returns 64 requantized output points. It is built as two levels:
 result collection. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![boldo_sce routed and closed in its 52% outline, 648.0 x 129.6 um (signoff-19)](runs/boldo_sce-final.png)
+![boldo_sce before the register port change, routed and closed in its 52% outline, 648.0 x 129.6 um (signoff-19)](runs/boldo_sce-final.png)
 
-**Status: both levels give SIGNOFF PASS on the committed flow (signoff-19,
-commit 8538b50), from a build whose stages before the closing stage were
-made from an empty folder; no release.** A `make signoff` of commit 6e6f537
-in a clean clone into an empty build folder (signoff-18,
-runs/boldo_sce-signoff-9.rst) took 3 hours 50 minutes; it gave SIGNOFF PASS
-for `boldo_tile` and every own check passed, and the top failed sign-off's
-`clocks` check alone: 11 loader port registers, on a copy of a clock leaf
-that legalization had put 37 um from them, arrived 61.3 ps after the port
-registers' mean against 47.15 ps. The closing stage's trim step now moves
-such registers to a nearer leaf (commit 8538b50), and `make signoff` at
-that commit on the same build (signoff-19), which redid the closing stage
-and everything after it, gave SIGNOFF PASS for `boldo_tile` (28 checks)
-and `boldo_sce` (31 checks), with every own check on the final netlists
-passing. The top stands in the specification's 52% outline, 648.0 x
-129.6 um: setup +12.9 ps at SS, hold +3.8 ps at FF (func) and +4.0 ps
-(shift), port registers within 31.2 ps of their mean clock arrival against
-47.15 ps, clock pin slew at most 52.2 ps at TT against 60 ps, static IR
-drop 1.88% on VSS against 2.2%.
+**Status: the current design is not signed off.** The register port's
+crossing data lost its reset (commit 54a4b96, see the specification's RTL
+freeze section), which changes the top from synthesis on; the tile is
+unchanged. `make signoff` of the new design from an empty build folder
+(signoff-20, runs/boldo_sce-signoff-10.rst) gave SIGNOFF PASS for
+`boldo_tile` (28 checks), and built the top through detailed routing with
+no overflow and no violation, but its timing ECO stage ended with one
+routing violation that the router left, so the top has no final database
+and no sign-off result yet. The ECO stage now routes such nets afresh in
+another attempt (commit 9fecb9e).
 
-What is not met: one `make signoff` of 8538b50 from an empty build folder
-has not been run, so no release is tagged. The closing stage's functional
-step gave two databases from the same input and scripts (76330cfe in
-signoff-18, 63c1618b in signoff-19), with equal figures in every line of
-its report; the cause is not known. The global route stage still hands its
-route on unrepaired (runs/boldo_sce-groute-7.rst). The RTL was frozen at
-commit 9348382 and has changed once since, for the scan head registers
-(see the specification's RTL freeze section).
+The design before that change, at commit 8538b50, gave SIGNOFF PASS for
+both levels (signoff-19, runs/boldo_sce-signoff-9.rst), with every own
+check on the final netlists passing, on a build whose stages before the
+closing stage were made from an empty folder (signoff-18). Its figures
+stand in the table below where a run of that design is named: setup
++12.9 ps at SS, hold +3.8 ps at FF (func) and +4.0 ps (shift), port
+registers within 31.2 ps of their mean clock arrival against 47.15 ps,
+clock pin slew at most 52.2 ps at TT, static IR drop 1.88% on VSS against
+2.2%. They are not figures of the current design.
+
+What is not met: the top of the current design has not been through its
+ECO, closing, finishing and sign-off; nothing is tagged. Listed weaknesses:
+the closing stage's functional step gave two databases from the same
+input and scripts in signoff-18 and signoff-19 (76330cfe, 63c1618b), with
+equal figures, cause unknown; the global route stage hands its route on
+unrepaired (runs/boldo_sce-groute-7.rst); after a core reset the core
+answers a request that straddled it with 0 and can send a short stale
+answer pulse while the register-port side releases, which the bench saw
+end 1.2 ns before the next `reg_clk` sample (about 0.2 ns with a late
+synchronizer resolution, estimated, not simulated); sign-off's mutant 16
+(weight buffer 0's write enable stuck at 1) survives and changes no port,
+as argued in the commit that added the counter tests (8d0aff4).
 
 ## Targets and results
 
@@ -81,14 +87,15 @@ The test command, which CI runs through `.ci/run`:
 
 It lints the RTL, runs the reference model's tests, builds the documents,
 runs our own checks (each also on a bad input, the scan shift check on
-eleven small netlists), runs `signoff` on the bench
+eleven small netlists, the register port check on two faulty copies of its
+RTL), runs `signoff` on the bench
 with its coverage and mutants, takes the tile through placement, runs
 `signoff --early` on both levels and holds the placed tile to its floorplan
 and scan targets. A trial of commit 188cc4c in a fresh clone, with an empty
 HOME, passed in 21.4 minutes at 8 threads, with the top's clock tree and
-placement stages of a `make signoff` running beside it; commit 6e6f537, on
-a faster machine, passed in 10.6 minutes beside the tile's stages of
-signoff-18.
+placement stages of a `make signoff` running beside it; commit d1aa907, on
+a faster machine, passed in 12.5 minutes beside the top's placement and
+clock tree stages of signoff-20.
 
 Other targets:
 
@@ -127,7 +134,7 @@ SHA-256 beside its log.
 | tests/ | generated test cases with their generator, and our own check benches |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
 | flow/ | ORFS synthesis settings and our own OpenROAD stages |
-| scripts/ | our own checks: floorplan and scan targets, SLVT share, four-state reset, latency, fanout, scan shift |
+| scripts/ | our own checks: floorplan and scan targets, SLVT share, four-state reset, register port under resets, latency, fanout, scan shift |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
