@@ -149,7 +149,16 @@ routing, so the router lays them afresh. flow/boldo_sce/router_stops.tcl
 now lists the three nets of this run for the ECO's route, so that a
 rebuild takes their wires off in its first attempt.
 
-@ECO8@
+A trial of the fix, eco-8: ``make top-eco THREADS=14`` at 9fecb9e on the
+same build, started at 03:10. The shift step gave 3cb502f2 again. The
+functional step's first attempt took the wires off the three listed nets
+(``7_1_eco: round route: 3 nets on which earlier runs' routes stopped lose
+their wires``) and met no DRT-1231 stop. Its route went from 1,076
+violations to 93 by the tenth iteration, 21 by the fifteenth and 18 by the
+28th, at 04:07, about as the third attempt above had (18 violations for
+about twenty iterations). The session had to end before the route did, so
+whether the violations left after the last iteration, if any, are cleared
+by the next attempt is not known. The trial was stopped with the session.
 
 What this run leaves open
 -------------------------

@@ -99,3 +99,4 @@ signoff-19,2026-12-24,8538b50,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c61
 signoff-19,2026-12-24,8538b50,boldo_sce,sign-off,12.9,,3.8,0,0,8694.1,197e0e38100377af,"make signoff on signoff-18's build, closing stage onwards redone (trim step moves late port registers to a nearer leaf): SIGNOFF PASS, 31 checks, port skew 31.2 ps at SS; every own check passes; not from an empty folder; 7_2_close_func 63c1618b, not signoff-18's 76330cfe (runs/boldo_sce-signoff-9.rst)"
 signoff-20,2026-12-25,823537a,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff in a clean clone, empty build folder, new machine (tile built at 11a8d9a, same inputs): every tile stage equal by checksum to signoff-18; SIGNOFF PASS, 28 checks, at 8d0aff4 and again at 823537a (runs/boldo_sce-signoff-10.rst)"
 signoff-20,2026-12-25,823537a,boldo_sce,timing ECO,-42.1,-769.1,-10.3,0,1,,546ff3caea9bf36c,"register port without reset on its crossing data, top rebuilt from synthesis: tree step stopped on DPL-0036 at 8d0aff4, fallback added (823537a); groute overflow 0, route 0 violations, -78.0 ps SS on extracted wires; ECO stopped twice on DRT-1231 and its third route left one M2 spacing violation (u_spine/_1446_ at map buffer 0), so the stage failed; WNS, TNS and hold are the ECO's figures before repair, the checksum the route's; no sign-off of the top (runs/boldo_sce-signoff-10.rst)"
+eco-8,2026-12-25,9fecb9e,boldo_sce,timing ECO,,,,,18,,,"trial of the ECO's violation retry on signoff-20's build (make top-eco): shift step 3cb502f2 again; first attempt took the wires off the three listed nets and met no DRT-1231 stop; route at 18 violations after 28 iterations when the session ended; not finished (runs/boldo_sce-signoff-10.rst)"
