@@ -62,8 +62,11 @@ endef
 # A stage session that ends with exit status 3 asks to be run again: the
 # ECO and closing stages do so when a detailed route stops on a pin without
 # access, since a second route in the same session keeps the stopped one's
-# state (runs/boldo_sce-eco-7.rst). BOLDO_ATTEMPT counts the attempts, at
-# most six; the log holds them all, and the time file has a line for each.
+# state (runs/boldo_sce-eco-7.rst), and the ECO's functional step when its
+# route leaves violations, the next attempt resuming from the routed
+# database it wrote (flow/boldo_sce/eco.tcl, Violations beside a macro).
+# BOLDO_ATTEMPT counts the attempts, at most six; the log holds them all,
+# and the time file has a line for each.
 
 # Content stamps
 # A stage depends on a stamp that holds the hash of its committed inputs and

@@ -17,9 +17,20 @@ set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
 source $::env(BOLDO_ROOT)/flow/boldo_sce/router_stops.tcl
 set ::clock_tree_built 1
+# A later attempt of the func step resumes from the routed database that an
+# earlier one left with violations beside a macro (see Violations beside a
+# macro, below), when that attempt wrote one.
+set resume_file $build/7_1_eco.resume
+set attempt [expr {[info exists ::env(BOLDO_ATTEMPT)] ? $::env(BOLDO_ATTEMPT) : 1}]
+if {$attempt == 1} {
+  file delete $resume_file $build/7_1_eco.routed.odb $build/7_1_eco.markers.rpt
+}
+set resume [expr {$step ne "shift" && $attempt > 1 && [file isfile $resume_file]}]
 if {$step eq "shift"} {
   set ::env(BOLDO_SDC) $::env(BOLDO_ROOT)/constraints/$level.shift.sdc
   open_stage 7_route.odb
+} elseif {$resume} {
+  open_stage 7_1_eco.routed.odb
 } else {
   open_stage 7_1_eco_shift.odb
 }
@@ -75,6 +86,220 @@ proc scan_enable_line {label} {
     $label $buffers $worst $over $fanout]
   puts $line
   return $line
+}
+
+# Finishing: supplies, constraints, the database, extraction and the
+# report, for a route in either session
+proc finish_eco {} {
+  global build reports level platform before added resized touched shift_touched stranded \
+    clock_upsized unrouted named_count routes markers route_minutes fix_line
+  global_connect
+  check_supplies eco
+  finish_stage eco 7_1_eco.odb
+
+  # Timing on extracted wires
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/7_1_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/7_1_eco.spef
+  }
+  set after [slack_line "func, extracted"]
+
+  set report [open $reports/eco.rpt w]
+  puts $report "level                $level"
+  puts $report [string trimright [read [open $reports/eco.shift.rpt]]]
+  puts $report "func session         $added cells added, $resized resized, [expr {$touched - $shift_touched}] nets changed"
+  puts $report "func session         repair_design's legalization stopped $stranded times, legalized within 150 um"
+  puts $report "clock buffers        [llength $clock_upsized] upsized"
+  foreach line $clock_upsized {
+    puts $report "  $line"
+  }
+  puts $report $before
+  puts $report $after
+  puts $report "changed nets         $touched in both sessions"
+  puts $report [format "routed again         %d nets (%d named by the router), %d detailed routes, %d violations" \
+    [expr {$unrouted + $named_count}] $named_count $routes $markers]
+  puts $report [format "detailed routing     %.1f min on %d threads" $route_minutes $::env(BOLDO_ROUTE_THREADS)]
+  foreach line $fix_line {
+    puts $report $line
+  }
+  puts $report [format "cell area            %.1f um2" [cell_area]]
+  close $report
+  puts [read [open $reports/eco.rpt]]
+
+  set timing $reports/eco.timing.rpt
+  file delete $timing
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 1 >> $timing
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 1 >> $timing
+  }
+}
+
+# Violations beside a macro
+# In signoff-20 the route left one M2 spacing violation on the same net in
+# every session, at the same place: the via from M2 up to the last M3 track
+# beside map buffer 0's west edge, whose M2 enclosure stood 15 nm from the
+# memory's M2 blockage. Free M3 tracks lay 36 nm further out, yet the
+# router put the via there again after all 64 iterations, and again when
+# that net alone was routed afresh with every other wire kept. With that
+# track blocked over 1 um either side of the violation, it put the via on
+# the same track just past the blocked part (runs/boldo_sce-signoff-11.rst).
+# The resumed attempt reads the routed database that the earlier one wrote,
+# and for each violation beside a macro blocks that macro's last track on
+# the layer above the violation's, from the track's outer wire edge to the
+# macro's edge, along the macro's whole edge. The violation's net and every
+# net with a wire on that layer inside the blockage lose their wires, and
+# are routed with every other wire kept. The blockages are removed once
+# routed: removing a blockage can leave no new violation. A violation of
+# another kind, or a violation left after this route, stops the stage.
+proc marker_list {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set markers {}
+  foreach {- type srcs x0 y0 x1 y1 layer} [regexp -all -inline -line \
+      {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $type $srcs $x0 $y0 $x1 $y1 $layer]
+  }
+  if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
+    error "eco: $path has a violation that is not read"
+  }
+  return $markers
+}
+
+if {$resume} {
+  source $resume_file
+  set units [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set markers_in [marker_list $build/7_1_eco.markers.rpt]
+  set blockages {}
+  set strips {}
+  set fix_nets {}
+  set fix_line {}
+  foreach marker $markers_in {
+    lassign $marker type srcs x0 y0 x1 y1 layer_name
+    set macros {}
+    set nets {}
+    foreach src [split $srcs " "] {
+      if {[regexp {^inst:(.+)$} $src -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          lappend macros $inst
+        }
+      } elseif {[regexp {^net:(.+)$} $src -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          lappend nets $net
+        }
+      }
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$type ne "Metal Spacing" || [llength $macros] != 1 || [llength $nets] != 1 || $layer eq "NULL"} {
+      error "eco: a violation that is not a spacing between one net and one macro: $marker"
+    }
+    set above [$layer getUpperLayer]
+    set above [expr {$above eq "NULL" ? "NULL" : [$above getUpperLayer]}]
+    if {$above eq "NULL" || [$above getDirection] ne "VERTICAL"} {
+      error "eco: no vertical layer above the violation: $marker"
+    }
+    set box [[lindex $macros 0] getBBox]
+    set mx0 [expr {round($x0 * $units)}]
+    set my0 [expr {round($y0 * $units)}]
+    set mx1 [expr {round($x1 * $units)}]
+    set my1 [expr {round($y1 * $units)}]
+    set half [expr {[$above getWidth] / 2}]
+    set tracks [[$block findTrackGrid $above] getGridX]
+    if {$mx1 == [$box xMin]} {
+      set edge [$box xMin]
+      set last {}
+      foreach track $tracks {
+        if {$track + $half <= $edge} {
+          set last $track
+        }
+      }
+      set bx0 [expr {$last - $half}]
+      set bx1 $edge
+    } elseif {$mx0 == [$box xMax]} {
+      set edge [$box xMax]
+      set last {}
+      foreach track [lreverse $tracks] {
+        if {$track - $half >= $edge} {
+          set last $track
+        }
+      }
+      set bx0 $edge
+      set bx1 [expr {$last + $half}]
+    } else {
+      error "eco: a violation that does not touch its macro's west or east edge: $marker"
+    }
+    if {$last eq ""} {
+      error "eco: no [$above getName] track outside the macro's edge: $marker"
+    }
+    set by0 [$box yMin]
+    set by1 [$box yMax]
+    lappend blockages [odb::dbObstruction_create $block $above $bx0 $by0 $bx1 $by1]
+    lappend strips [list $above $bx0 $by0 $bx1 $by1]
+    lappend fix_nets [lindex $nets 0]
+    lappend fix_line [format "  %s: %s blocked at x %.3f to %.3f, y %.3f to %.3f, beside %s" \
+      [[lindex $nets 0] getName] [$above getName] [expr {double($bx0) / $units}] [expr {double($bx1) / $units}] \
+      [expr {double($by0) / $units}] [expr {double($by1) / $units}] [[lindex $macros 0] getName]]
+  }
+  # Nets with a wire inside a blockage
+  odb::dbWirePathItr path_itr
+  odb::dbWirePath wire_path
+  odb::dbWirePathShape wire_shape
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || $net in $fix_nets} continue
+    path_itr begin [$net getWire]
+    set inside 0
+    while {!$inside && [path_itr getNextPath wire_path]} {
+      while {!$inside && [path_itr getNextShape wire_shape]} {
+        set shape [wire_shape cget -shape]
+        if {[$shape isVia]} continue
+        foreach strip $strips {
+          lassign $strip layer bx0 by0 bx1 by1
+          if {[$shape getTechLayer] eq $layer && [$shape xMax] > $bx0 && [$shape xMin] < $bx1 \
+              && [$shape yMax] > $by0 && [$shape yMin] < $by1} {
+            set inside 1
+            break
+          }
+        }
+      }
+    }
+    if {$inside} {
+      lappend fix_nets $net
+      lappend fix_line "  [$net getName]: a wire inside a blockage"
+    }
+  }
+  set fix_nets [lsort -unique $fix_nets]
+  foreach net $fix_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set threads [ord::thread_count]
+  set_thread_count $::env(BOLDO_ROUTE_THREADS)
+  set start [clock seconds]
+  file delete $reports/eco.drc.rpt
+  detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+  set fix_minutes [expr {([clock seconds] - $start) / 60.0}]
+  set_thread_count $threads
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  incr routes
+  set markers [expr {[file exists $reports/eco.drc.rpt] ? [llength [marker_list $reports/eco.drc.rpt]] : 0}]
+  if {$markers} {
+    write_db $build/7_1_eco.failed.odb
+    error "eco: $markers violations remain after the route beside the macros in attempt $attempt, see $reports/eco.drc.rpt"
+  }
+  set fix_line [linsert $fix_line 0 [format "beside macros        %d violations left by the route in attempt %d, %d nets routed again with the last track blocked, %.1f min, 0 violations" \
+    [llength $markers_in] [expr {$attempt - 1}] [llength $fix_nets] $fix_minutes]]
+  finish_eco
+  exit
 }
 
 # Extracted parasitics from the route stage, one read for each corner. The
@@ -478,68 +703,26 @@ if {[file exists $reports/eco.drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $drc]]
   close $drc
 }
-# A violation that the router's iterations did not clear (signoff-20: one
-# M2 spacing marker between a wire and a map buffer's blockage, left after
-# the last iteration) goes the way of a stop: its nets lose their wires in
-# another attempt, which routes them afresh.
+# Violations that the router's iterations did not clear end this attempt:
+# the routed database, the violations and the figures for the report are
+# written, and the step asks make for another attempt (exit status 3), which
+# resumes from that database (Violations beside a macro, above).
 if {$markers} {
-  set drc [open $reports/eco.drc.rpt]
-  set nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $drc]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && $net ni $named && $net ni $nets} {
-      lappend nets $net
-    }
-  }
-  close $drc
-  if {![llength $nets] || $attempt >= 6} {
+  if {$attempt >= 6} {
     write_db $build/7_1_eco.failed.odb
     error "eco: $markers violations remain after detailed routing in attempt $attempt, see $reports/eco.drc.rpt"
   }
-  set names [lsort [lmap net [concat $named $nets] {$net getName}]]
-  set file [open $stopped_file w]
-  puts $file [join $names \n]
+  write_db $build/7_1_eco.routed.odb
+  file copy -force $reports/eco.drc.rpt $build/7_1_eco.markers.rpt
+  set file [open $resume_file w]
+  set named_count [llength $named]
+  foreach name {before added resized touched shift_touched stranded clock_upsized unrouted named_count routes route_minutes} {
+    puts $file [list set $name [set $name]]
+  }
   close $file
-  puts "eco: $markers violations remain after detailed routing, [llength $nets] nets at them; the functional step runs again with [llength $names] named nets (exit status 3)"
+  puts "eco: $markers violations remain after detailed routing; the routed database is written and the functional step runs again from it (exit status 3)"
   exit 3
 }
-global_connect
-check_supplies eco
-finish_stage eco 7_1_eco.odb
-
-# Timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_1_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_1_eco.spef
-}
-set after [slack_line "func, extracted"]
-
-set report [open $reports/eco.rpt w]
-puts $report "level                $level"
-puts $report [string trimright [read [open $reports/eco.shift.rpt]]]
-puts $report "func session         $added cells added, $resized resized, [expr {$touched - $shift_touched}] nets changed"
-puts $report "func session         repair_design's legalization stopped $stranded times, legalized within 150 um"
-puts $report "clock buffers        [llength $clock_upsized] upsized"
-foreach line $clock_upsized {
-  puts $report "  $line"
-}
-puts $report $before
-puts $report $after
-puts $report "changed nets         $touched in both sessions"
-puts $report [format "routed again         %d nets (%d named by the router), %d detailed routes, %d violations" \
-  [expr {$unrouted + [llength $named]}] [llength $named] $routes $markers]
-puts $report [format "detailed routing     %.1f min on %d threads" $route_minutes $::env(BOLDO_ROUTE_THREADS)]
-puts $report [format "cell area            %.1f um2" [cell_area]]
-close $report
-puts [read [open $reports/eco.rpt]]
-
-set timing $reports/eco.timing.rpt
-file delete $timing
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
-    -fields {fanout cap slew} -digits 1 >> $timing
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
-    -fields {fanout cap slew} -digits 1 >> $timing
-}
+set named_count [llength $named]
+set fix_line {}
+finish_eco
