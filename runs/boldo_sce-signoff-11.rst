@@ -1,0 +1,164 @@
+signoff-21: the ECO's violation beside map buffer 0, and the top of the new design
+==================================================================================
+
+This run takes the top of signoff-20's build (runs/boldo_sce-signoff-10.rst:
+the register port without reset on its crossing data) on from its timing
+ECO. It ran in the same clean clone and build folder, whose databases had
+survived the change of session.
+
+The ECO's first attempt
+-----------------------
+
+``make signoff THREADS=14`` at bb3a1d6, started at 04:22. The tile's stages
+were up to date, and its sign-off gave SIGNOFF PASS again (28 checks, the
+figures of signoff-20). The top's ECO ran from its shift step, which gave
+7_1_eco_shift 3cb502f2 again. The functional step's first attempt took the
+wires off the three nets that router_stops.tcl lists and met no DRT-1231
+stop. Its route went the way eco-8's had: 1,076 violations after the first
+iteration, 93 by the tenth, 18 from the seventeenth to past the 34th, and 1
+at the end. It took 70.9 minutes on 14 threads (4,568 s for the session),
+and left the same violation as signoff-20's third attempt:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:neighbor\[0\].u_buffer/u_ram net:u_spine/_1446_
+     bbox = (278.7350, 103.5180) - (278.7500, 103.5360) on Layer M2
+   Error: eco.tcl, 505 eco: 1 violations remain after detailed routing in attempt 1
+
+Since ``u_spine/_1446_`` was one of the listed nets, the retry of 9fecb9e
+had no new net to name and the stage stopped, writing the routed database
+as 7_1_eco.failed.odb. make's second phase then began the ECO again from
+its shift step; it was stopped within a minute. That restart emptied the
+shift step's log and time file but did not reach its database, which is
+still 3cb502f2.
+
+What the router does there
+--------------------------
+
+Read from the failed database (a Python session over its wire shapes and
+guides, and the memory's LEF):
+
+* fakeram7_64x256 blocks M1 to M4 over its whole outline. Map buffer 0 is
+  mirrored (MY) at x 278.750 to 312.000, y 80.640 to 127.440, so its pins
+  face east and its west edge faces a column of logic.
+* The net runs from a repeater that the ECO's repair_design added at
+  (275.0, 105.6), west of the memory, to a flop and an inverter at
+  (289.6, 68.6), below it. Its guide comes east on M2 to the last gcell
+  before the memory (x 278.16 to 278.73), down that gcell on M3 to y 79.8,
+  and east under the memory on M4.
+* The router laid the M3 run on the last M3 track before the memory
+  (x 278.721, wire 278.712 to 278.730, 20 nm from the memory's M3
+  blockage, which M3 spacing allows) and joined it to M2 at y 103.527 with
+  a VIA23 there. The via's M2 enclosure reaches x 278.735, 15 nm from the
+  memory's M2 blockage: the marker.
+* M3 tracks are 36 nm apart here, and the next ones out (278.685, 278.649)
+  were free in that window: only six M3 wires lay between x 277 and 278.75
+  around y 103.5.
+
+In signoff-20's detailed route (7_route, 0 violations) the net had another
+driver, and ran its M3 at x 278.181.
+
+Trials on the failed database
+-----------------------------
+
+Each trial read 7_1_eco.failed.odb in a scratch folder, took the wires off
+``u_spine/_1446_``, ran ``detailed_route`` with every other wire kept, and
+wrote its markers. None of them is part of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what else
+     - result
+   * - fix1 (8 threads)
+     - nothing
+     - 13 violations after the first iteration, then 1: the same marker at
+       the same place, 789 s
+   * - fix2 (8 threads)
+     - blockages on M3 at x 278.712 to 278.750 and on M2 at x 278.726 to
+       278.750, over y 102.5 to 104.5 and 103.3 to 103.75
+     - 1 violation: the same via on the same M3 track, moved to y 102.096,
+       just below the blocked part, 815 s
+   * - fix3 (6 threads)
+     - the M3 blockage of fix2 alone
+     - stopped unfinished once fix2 had shown where the via went
+   * - fix4 (14 threads)
+     - an M3 blockage at x 278.712 to 278.750 along the memory's whole west
+       edge (y 80.640 to 127.440); no other wire lay on it
+     - 0 violations, 448 s
+
+So the router keeps the via on the last track beside the memory, wherever
+on that track it is allowed, and a free track one pitch out does not draw
+it. With the whole track blocked it used another and left no violation.
+
+``drt::check_drc`` in a box of x 270 to 300, y 70 to 130 um around the
+memory, run on the failed database and on fix4's after its blockage was
+removed, gave the same ten Corner Spacing markers between pairs of nets in
+both, and the Metal Spacing marker only in the first. The router's own
+check, which the flow uses, does not count those corner markers, and no
+earlier sign-off's drc check has failed on the top's routing.
+
+The fix
+-------
+
+Commit 6727ef2 (flow/boldo_sce/eco.tcl, Violations beside a macro). An
+attempt of the ECO's functional step that ends with violations writes its
+routed database (7_1_eco.routed.odb), the markers and the figures for its
+report, and asks make for another attempt (exit status 3). That attempt
+resumes from the routed database. For each marker that is a spacing
+between one net and one macro, at the macro's west or east edge, it blocks
+the last track on the layer above along the macro's whole edge, from the
+track's outer wire edge to the macro's edge. The marker's net and any net
+with a wire on that layer inside the blockage lose their wires. It routes
+them with every other wire kept and removes the blockages; removing a
+blockage can add no violation. A marker of another kind, or a violation
+left after that route, stops the stage. The repair and its first route are
+not run again, which saves about 85 minutes an attempt over the retry of
+9fecb9e.
+
+The resumed attempt, run by hand
+--------------------------------
+
+The failed database is what 6727ef2's first attempt writes as its routed
+database: the first attempt runs the same script up to that point, on the
+same inputs and thread count, and the old script wrote it at the same
+place. So the second attempt was run by hand, at 06:28, from make's own
+recipe at 6727ef2 (``make -n top-eco THREADS=14``), with the attempt count
+starting at 2 and the log appended to. Before it, the failed database was
+copied to 7_1_eco.routed.odb and the first attempt's markers to
+7_1_eco.markers.rpt, and the content stamp of the ECO's scripts was
+written as make writes it, so that make takes the result as current.
+
+The figures that the first attempt writes for the report were written by
+hand into 7_1_eco.resume, from that attempt's log and from the two
+databases: the line before repair, 174 cells added and 61 resized in the
+functional session, 1,499 nets changed in both, 1,011 of them by the shift
+step (the database's own count), no stranded legalization, 1,477 nets
+without wires before the route, three named nets, one route of 70.9
+minutes (the router's elapsed time). The fifteen clock buffers that the
+first attempt upsized were found by comparing their cells in the two
+databases; their slews were not recomputed, and the report says so on
+each line. A rebuild by make writes that file itself.
+
+The resumed attempt gave:
+
+.. code-block:: text
+
+   beside macros        1 violations left by the route in attempt 1, 1 nets routed again with the last track blocked, 8.0 min, 0 violations
+     u_spine/_1446_: M3 blocked at x 278.712 to 278.750, y 80.640 to 127.440, beside neighbor\[0\].u_buffer/u_ram
+   func, routed    slow setup  -42.1 ps  hold   17.6 ps  fast setup  195.3 ps  hold  -10.3 ps  tns -769.1 ps
+   func, extracted  slow setup  -78.2 ps  hold   14.7 ps  fast setup  194.6 ps  hold  -14.7 ps  tns -262.5 ps
+
+7_1_eco 481f1a76, 663 s. The worst path on extracted wires (eco.timing.rpt)
+runs from the register port's address register through the register
+file's read mux to ``answer_data_q[9]``, with slews of 208 to 226 ps on
+three long nets. The route's own extraction (route.timing.rpt) had read
+-78.0 ps on another path, from a spine stage-1 activation register to tile
+1's stage-2 register, and -42.1 ps from ``scan_in[8]`` to its head
+register. The functional step's line before its repair reads -42.1 ps, so
+it did not see the spine path at -78 ps; the shift step had changed 1,011
+nets, whose parasitics are estimates in that session, but why that path
+read better there was not looked into. The closing stage repairs on the
+ECO's extraction.
