@@ -445,11 +445,13 @@ Open items
 ==========
 
 * The current design is not signed off. Its register port changed after
-  signoff-19 (commit 54a4b96), and its top has not yet been through the
-  timing ECO, closing, finishing and sign-off (run signoff-20). The tile is
-  unchanged and gives SIGNOFF PASS. The design before that change gave
-  SIGNOFF PASS for both levels in run signoff-19 (commit 8538b50), and the
-  figures in these notes that name a run are of that design or earlier.
+  signoff-19 (commit 54a4b96). Its top has been through the timing ECO
+  (run signoff-21, with no routing violation) but not through the closing
+  stage, finishing and sign-off: the closing stage's route still had five
+  violations when that run was stopped. The tile is unchanged and gives
+  SIGNOFF PASS. The design before that change gave SIGNOFF PASS for both
+  levels in run signoff-19 (commit 8538b50), and the figures in these notes
+  that name a run are of that design or earlier.
 * The hand-off was last built from the views of run close-6 (the databases
   of signoff-16), a design before the register port change. It must be
   built again from the current design's final databases.

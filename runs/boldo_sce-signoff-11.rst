@@ -162,3 +162,53 @@ it did not see the spine path at -78 ps; the shift step had changed 1,011
 nets, whose parasitics are estimates in that session, but why that path
 read better there was not looked into. The closing stage repairs on the
 ECO's extraction.
+
+The closing stage
+-----------------
+
+``make signoff THREADS=14`` at 6727ef2, started at 06:38 on the same build.
+The tile's sign-off gave SIGNOFF PASS again (28 checks). The ECO's stamp
+matched, so make took 7_1_eco 481f1a76 as current and began the closing
+stage's functional step at 06:40. Its first round started from -57.8 ps
+setup at SS (through ``scan_in[12]`` after one hold cell came off that
+port's trunk; 3.1 ps after sizing), with 148 data nets over 305 ps and 175
+hold endpoints under 8 ps. Both listed nets of that round lost their wires
+(the names happen to exist in this netlist too). The first attempt's
+route stopped on a pin without an access point after two iterations:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_spine/wing\[0\].tile\[1\].wgt_data_stage2_q\[29\]$_DFF_P_/SE does not have access point
+   close: detailed routing stopped (DRT-1231) in round 1, 1 nets named there; the step runs again (exit status 3)
+
+The second attempt (from 06:53) made the same edits and routed with that
+net's wires off too. Its route went from 5,871 violations to 72 by the
+fifth iteration, 12 by about the fifteenth, 9 at the 23rd, 6 from the 39th
+and 5 from the 46th. The first 45 iterations took about 70 minutes; from
+the fiftieth each took about 20 minutes, since the router's last
+iterations work on larger windows around the few violations left. At
+08:40 it was in its 52nd iteration with 5 violations, and at that rate it
+could not end before the session did. The run was stopped then; what the
+five violations are, and whether they lie beside a macro, is not known.
+
+What this run leaves open
+-------------------------
+
+The new design is not signed off. The tile gave SIGNOFF PASS (28 checks)
+twice in this run. The top has its ECO database (481f1a76) with no routing
+violation, but the closing stage's first round did not finish, so the top
+has no final database, and none of its sign-off checks or the own checks on
+its final netlist ran.
+
+* The closing stage stops on any violation left after a route
+  (flow/boldo_sce/close.tcl, route_changes), and has no resumed attempt
+  like the ECO's. If its violations lie beside a macro, the ECO's fix
+  would serve there too; the closing stage's rounds would then need their
+  state carried across attempts, which the ECO's single route does not.
+* The ECO database of this run was made by the resumed attempt run by
+  hand, with its report's figures written by hand (above). A rebuild by
+  make runs the first attempt itself; that the two give the same database
+  was reasoned from the script and not shown by a run.
+* The closing stage's DRT-1231 net of this run is not yet in
+  router_stops.tcl: adding it changes the ECO's stamp too, since that file
+  is one of the ECO's inputs, and make would then redo the ECO.

@@ -17,11 +17,16 @@ crossing data lost its reset (commit 54a4b96, see the specification's RTL
 freeze section), which changes the top from synthesis on; the tile is
 unchanged. `make signoff` of the new design from an empty build folder
 (signoff-20, runs/boldo_sce-signoff-10.rst) gave SIGNOFF PASS for
-`boldo_tile` (28 checks), and built the top through detailed routing with
-no overflow and no violation, but its timing ECO stage ended with one
-routing violation that the router left, so the top has no final database
-and no sign-off result yet. The ECO stage now routes such nets afresh in
-another attempt (commit 9fecb9e).
+`boldo_tile` (28 checks, and again in signoff-21), and built the top
+through detailed routing with no overflow and no violation. Its timing ECO
+left one routing violation beside map buffer 0 in every attempt; the ECO
+now routes such a net again in a resumed attempt, with the memory's last
+track blocked (commit 6727ef2), which gave the ECO database with no
+violation (signoff-21, runs/boldo_sce-signoff-11.rst). The closing stage's
+first round then stopped once on a pin without access, and its second
+attempt's route still had 5 violations in its 52nd iteration when the run
+had to be stopped, so the top has no final database and no sign-off result
+yet.
 
 The design before that change, at commit 8538b50, gave SIGNOFF PASS for
 both levels (signoff-19, runs/boldo_sce-signoff-9.rst), with every own
@@ -34,8 +39,12 @@ clock pin slew at most 52.2 ps at TT, static IR drop 1.88% on VSS against
 2.2%. They are not figures of the current design.
 
 What is not met: the top of the current design has not been through its
-ECO, closing, finishing and sign-off; nothing is tagged. Listed weaknesses:
-the closing stage's functional step gave two databases from the same
+closing stage, finishing and sign-off; nothing is tagged. The closing stage
+stops on any violation that its route leaves and has no resumed attempt
+like the ECO's. Listed weaknesses: signoff-21's ECO database was made by
+the ECO's resumed attempt run by hand from make's recipe, with the figures
+of its report written by hand, and a rebuild by make has not been seen to
+give the same database; the closing stage's functional step gave two databases from the same
 input and scripts in signoff-18 and signoff-19 (76330cfe, 63c1618b), with
 equal figures, cause unknown; the global route stage hands its route on
 unrepaired (runs/boldo_sce-groute-7.rst); after a core reset the core
@@ -95,7 +104,8 @@ and scan targets. A trial of commit 188cc4c in a fresh clone, with an empty
 HOME, passed in 21.4 minutes at 8 threads, with the top's clock tree and
 placement stages of a `make signoff` running beside it; commit d1aa907, on
 a faster machine, passed in 12.5 minutes beside the top's placement and
-clock tree stages of signoff-20.
+clock tree stages of signoff-20, and commit 2c20fa8 in 10.5 minutes beside
+the closing stage's route of signoff-21.
 
 Other targets:
 
