@@ -212,3 +212,9 @@ its final netlist ran.
 * The closing stage's DRT-1231 net of this run is not yet in
   router_stops.tcl: adding it changes the ECO's stamp too, since that file
   is one of the ECO's inputs, and make would then redo the ECO.
+* The closing stage's routes now write their violations every fifth
+  iteration too (close.tcl, route_unrouted), so that the next run's can be
+  read while it is still routing. The router's file names were seen in a
+  short trial on the ECO's failed database (``-drc_report_iter_step 1
+  -droute_end_iter 2``: ``fix5.drc.rpt-1.rpt`` and ``-2.rpt`` beside the
+  final report). This changes the closing stage's stamp, not its routes.

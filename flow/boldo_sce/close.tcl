@@ -1376,10 +1376,15 @@ proc route_unrouted {drc round} {
       lappend added $net
     }
   }
-  file delete $drc
+  # The router writes its violations every fifth iteration as well
+  # ($drc-N.rpt), so that a route that ends late or is stopped can be read:
+  # in signoff-21 the functional step's route stood at 5 violations from its
+  # 46th iteration, each of its last iterations took about 20 minutes, and
+  # it was stopped with no report (runs/boldo_sce-signoff-11.rst).
+  file delete $drc {*}[glob -nocomplain $drc-*.rpt]
   set log [file readlink /proc/self/fd/1]
   set offset [expr {[file isfile $log] ? [file size $log] : 0}]
-  if {![catch {detailed_route -output_drc $drc -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $drc -verbose 1 -drc_report_iter_step 5} message]} {
     return [list $attempt $added]
   }
   set nets {}
