@@ -188,8 +188,8 @@ and 5 from the 46th. The first 45 iterations took about 70 minutes; from
 the fiftieth each took about 20 minutes, since the router's last
 iterations work on larger windows around the few violations left. At
 08:40 it was in its 52nd iteration with 5 violations, and at that rate it
-could not end before the session did. The run was stopped then; what the
-five violations are, and whether they lie beside a macro, is not known.
+could not end before the session did. The run was stopped then, with no
+report of its violations.
 
 What this run leaves open
 -------------------------
@@ -218,3 +218,28 @@ its final netlist ran.
   short trial on the ECO's failed database (``-drc_report_iter_step 1
   -droute_end_iter 2``: ``fix5.drc.rpt-1.rpt`` and ``-2.rpt`` beside the
   final report). This changes the closing stage's stamp, not its routes.
+
+Where the closing stage's route stalls
+--------------------------------------
+
+``make top-close THREADS=14`` at 81d8fb3, started at 08:56 on the same
+build, repeated the first attempt's DRT-1231 stop and began the second
+attempt's route, which now writes its violations every fifth iteration.
+Its violation counts followed the earlier run's (5,871 after the first
+iteration, 12 by the fifteenth). The report of the fifteenth iteration
+(close.drc.1.rpt-15.rpt), read at 09:35 while the route went on, has 12
+markers, and every one lies within 1.5 um of one point, (236.54, 55.08):
+six Metal Spacing markers between ``u_tile_3`` and five nets on M2 to M6,
+an end-of-line keep-out on M2 against ``u_tile_3``, three shorts with
+``u_tile_3`` or between nets on M3 and M4, and one short with the clock
+net ``clknet_3_0_1_clk_regs`` on M4. ``u_tile_3`` stands at x 122.064 to
+237.624, y 2.16 to 55.08, so the point is on its north edge, 1.08 um in
+from its north-east corner: the markers' x of 236.544 is where the tile's
+blockage ends, and the nets that the route lays there crowd into the strip
+between that blockage and the tile's outline, at the corner. This is the
+closing stage's counterpart of the ECO's violation beside map buffer 0:
+a macro's blockage edge that the router crowds and then cannot repair, but
+at a tile corner with several nets, not on one track. It was read from the
+report; the tile's abstract (its LEF blockage and pins at that corner) was
+not opened in this session. The run was still routing when this record
+was written.

@@ -101,5 +101,5 @@ signoff-20,2026-12-25,823537a,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c61
 signoff-20,2026-12-25,823537a,boldo_sce,timing ECO,-42.1,-769.1,-10.3,0,1,,546ff3caea9bf36c,"register port without reset on its crossing data, top rebuilt from synthesis: tree step stopped on DPL-0036 at 8d0aff4, fallback added (823537a); groute overflow 0, route 0 violations, -78.0 ps SS on extracted wires; ECO stopped twice on DRT-1231 and its third route left one M2 spacing violation (u_spine/_1446_ at map buffer 0), so the stage failed; WNS, TNS and hold are the ECO's figures before repair, the checksum the route's; no sign-off of the top (runs/boldo_sce-signoff-10.rst)"
 eco-8,2026-12-25,9fecb9e,boldo_sce,timing ECO,,,,,18,,,"trial of the ECO's violation retry on signoff-20's build (make top-eco): shift step 3cb502f2 again; first attempt took the wires off the three listed nets and met no DRT-1231 stop; route at 18 violations after 28 iterations when the session ended; not finished (runs/boldo_sce-signoff-10.rst)"
 signoff-21,2026-12-25,6727ef2,boldo_sce,timing ECO,-78.2,-262.5,-14.7,0,0,8864.9,481f1a7663134c9a,"make signoff at bb3a1d6 on signoff-20's build: ECO attempt 1 (70.9 min route) left the same M2 spacing violation at map buffer 0 and stopped; the resumed attempt of 6727ef2, run by hand from make's recipe on that attempt's database, blocked the memory's last M3 track and routed u_spine/_1446_ again in 8.0 min, 0 violations; figures on extracted wires (runs/boldo_sce-signoff-11.rst)"
-signoff-21,2026-12-25,6727ef2,boldo_sce,closing ECO,-57.8,,,0,5,,,"make signoff on signoff-21's ECO database: closing stage's functional step, round 1, started at -57.8 ps setup at SS (3.1 ps after sizing), 175 hold endpoints under 8 ps; attempt 1 stopped on DRT-1231, attempt 2's route at 5 violations in its 52nd iteration (about 20 min an iteration) when stopped at 08:40, with the session ending; no final database, no sign-off of the top (runs/boldo_sce-signoff-11.rst)"
+signoff-21,2026-12-25,6727ef2,boldo_sce,closing ECO,-57.8,,,0,5,,,"make signoff on signoff-21's ECO database: closing stage's functional step, round 1, started at -57.8 ps setup at SS (3.1 ps after sizing), 175 hold endpoints under 8 ps; attempt 1 stopped on DRT-1231, attempt 2's route at 5 violations in its 52nd iteration (about 20 min an iteration) when stopped at 08:40; a rerun at 81d8fb3 reported 12 violations at its 15th iteration, all at u_tile_3's north edge 1.08 um from its north-east corner; no final database, no sign-off of the top (runs/boldo_sce-signoff-11.rst)"
 signoff-21,2026-12-25,6727ef2,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff at bb3a1d6 and again at 6727ef2 on signoff-20's build: tile unchanged, SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-11.rst)"

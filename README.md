@@ -26,7 +26,9 @@ violation (signoff-21, runs/boldo_sce-signoff-11.rst). The closing stage's
 first round then stopped once on a pin without access, and its second
 attempt's route still had 5 violations in its 52nd iteration when the run
 had to be stopped, so the top has no final database and no sign-off result
-yet.
+yet. A rerun's report of its fifteenth iteration puts all 12 violations it
+then had at `u_tile_3`'s north edge, 1.08 um from its north-east corner,
+where the tile's blockage ends.
 
 The design before that change, at commit 8538b50, gave SIGNOFF PASS for
 both levels (signoff-19, runs/boldo_sce-signoff-9.rst), with every own
