@@ -239,7 +239,11 @@ blockage ends, and the nets that the route lays there crowd into the strip
 between that blockage and the tile's outline, at the corner. This is the
 closing stage's counterpart of the ECO's violation beside map buffer 0:
 a macro's blockage edge that the router crowds and then cannot repair, but
-at a tile corner with several nets, not on one track. It was read from the
-report; the tile's abstract (its LEF blockage and pins at that corner) was
-not opened in this session. The run was still routing when this record
+at a tile corner with several nets, not on one track. The tile's abstract LEF
+(build/boldo_tile/views/boldo_tile.lef of this build) blocks M1 to M6 over
+x 1.08 to 114.48 and y 0.949 to 52.92 of its 115.56 x 52.92 um outline,
+leaving 1.08 um strips open on its west and east edges, where its pins
+are, and the markers lie in the east strip's north end. Which of the
+tile's pins stand there, and why the nets crowd into the strip, was not
+looked into. The run was still routing when this record
 was written.
