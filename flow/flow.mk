@@ -64,7 +64,9 @@ endef
 # access, since a second route in the same session keeps the stopped one's
 # state (runs/boldo_sce-eco-7.rst), and the ECO's functional step when its
 # route leaves violations, the next attempt resuming from the routed
-# database it wrote (flow/boldo_sce/eco.tcl, Violations beside a macro).
+# database it wrote (flow/boldo_sce/eco.tcl, Violations beside a macro), as
+# do the closing stage's steps (flow/boldo_sce/close.tcl, Violations left
+# by a route).
 # BOLDO_ATTEMPT counts the attempts, at most six; the log holds them all,
 # and the time file has a line for each.
 

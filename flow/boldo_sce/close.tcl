@@ -77,10 +77,18 @@ if {$step eq "shift"} {
 }
 set attempt [expr {[info exists ::env(BOLDO_ATTEMPT)] ? $::env(BOLDO_ATTEMPT) : 1}]
 set stopped_file $build/$output.stopped_nets
+# A route that leaves violations writes the routed database, its violations
+# and the step's report so far, and asks for another attempt, which resumes
+# from that database (see Violations left by a route, below).
+set resume_file $build/$output.resume
+set unfinished $output.unfinished.odb
+set markers_file $build/$output.markers.rpt
 if {$attempt == 1} {
-  file delete $stopped_file
+  file delete $stopped_file $resume_file $build/$unfinished $markers_file
 }
-open_stage $input.odb
+set resume [expr {$attempt > 1 && [file isfile $resume_file]}]
+open_stage [expr {$resume ? $unfinished : "$input.odb"}]
+source $::env(BOLDO_ROOT)/flow/boldo_sce/macro_edges.tcl
 set_max_fanout 24 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
@@ -1384,7 +1392,7 @@ proc route_unrouted {drc round} {
   file delete $drc {*}[glob -nocomplain $drc-*.rpt]
   set log [file readlink /proc/self/fd/1]
   set offset [expr {[file isfile $log] ? [file size $log] : 0}]
-  if {![catch {detailed_route -output_drc $drc -verbose 1 -drc_report_iter_step 5} message]} {
+  if {![catch {detailed_route -output_drc $drc -verbose 1 -drc_report_iter_step 5 -droute_end_iter 25} message]} {
     return [list $attempt $added]
   }
   set nets {}
@@ -1461,54 +1469,115 @@ proc route_changes {round} {
     set markers [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
   }
+  set line [format "round %s: %d nets routed again (%d changed, %d named by the router), %d detailed routes, %.1f min on %d threads, %d violations" \
+    $round [expr {$unrouted + [llength $added]}] [llength $changed] [llength $added] $routes $minutes \
+    $::env(BOLDO_ROUTE_THREADS) $markers]
   if {$markers} {
-    write_db $build/$output.failed.odb
-    error "close: $markers violations remain after detailed routing in round $round, see $drc"
+    leave_unfinished $round $drc $line
   }
   global_connect
   extract_routed
-  return [format "round %s: %d nets routed again (%d changed, %d named by the router), %d detailed routes, %.1f min on %d threads, %d violations" \
-    $round [expr {$unrouted + [llength $added]}] [llength $changed] [llength $added] $routes $minutes \
-    $::env(BOLDO_ROUTE_THREADS) $markers]
+  return $line
+}
+
+# Violations left by a route
+# The route stops after 25 iterations. In signoff-21 the functional step's
+# first round stood at 12 violations from the 11th iteration to the 19th,
+# all at one corner of a tile's blockage, and the session before had stood
+# at 5 or 6 from the 39th to the 52nd, at about 20 minutes an iteration,
+# when it was stopped (runs/boldo_sce-signoff-11.rst). A route that leaves
+# violations writes the routed database, the violations, and the step's
+# report and figures so far, and ends with exit status 3. The next attempt
+# opens that database, clears the violations (clear_macro_edges, in
+# flow/boldo_sce/macro_edges.tcl), extracts, and goes on with the step
+# where the route left it. A route of the resumed attempt that leaves
+# violations does the same again, within make's six attempts; the sixth
+# writes $output.failed.odb and stops.
+proc leave_unfinished {round drc line} {
+  global build output unfinished markers_file resume_file attempt report_lines before
+  if {$attempt >= 6} {
+    write_db $build/$output.failed.odb
+    error "close: violations remain after detailed routing in round $round, attempt $attempt, see $drc"
+  }
+  write_db $build/$unfinished
+  file copy -force $drc $markers_file
+  set file [open $resume_file w]
+  puts $file [list set resume_round $round]
+  puts $file [list set resume_line $line]
+  puts $file [list set before $before]
+  puts $file [list set report_lines $report_lines]
+  close $file
+  puts "close: $line; the routed database is written and the step runs again from it (exit status 3)"
+  exit 3
+}
+
+# The resumed attempt's route: returns the round's report lines
+proc resume_route {round} {
+  global build reports markers_file resume_line
+  set threads [ord::thread_count]
+  set_thread_count $::env(BOLDO_ROUTE_THREADS)
+  set drc $reports/close.drc.$round.rpt
+  lassign [clear_macro_edges $markers_file $drc] before_count nets minutes lines
+  set_thread_count $threads
+  set markers [expr {[file exists $drc] ? [llength [drc_markers $drc]] : 0}]
+  set line [format "%s, left for the next attempt; %d nets routed again beside the violations, %.1f min on %d threads, %d violations" \
+    $resume_line $nets $minutes $::env(BOLDO_ROUTE_THREADS) $markers]
+  if {$markers} {
+    leave_unfinished $round $drc $line
+  }
+  global_connect
+  extract_routed
+  return [join [list $line {*}$lines] \n]
 }
 
 file delete $build/$output.spef
-read_parasitics $build/$input.spef
-set report_lines [list "level                $level" [slack_line "$step, extracted"]]
+if {$resume} {
+  source $resume_file
+  puts "close: attempt $attempt resumes round $resume_round from $unfinished"
+} else {
+  read_parasitics $build/$input.spef
+  set report_lines [list "level                $level" [slack_line "$step, extracted"]]
+}
 
 # Rounds
 # The first round takes the clock and slew edits, which move hold; every
 # round takes the hold endpoints that remain.
 if {$step eq "fix"} {
-  set setup_trigger 8.0
-  set setup_margin 8.0
-  set split_feed 1
-  set before [slack_line "fix, before"]
-  snapshot
-  global_route -start_incremental
-  set lines {}
-  if {[catch {
-    lappend lines {*}[near_leaf_port_registers]
-    lappend lines {*}[feed_late_port_registers]
-    lappend lines {*}[split_slow_leaves]
-    lappend lines {*}[feed_slow_clock_buffers]
-    lappend lines {*}[repair_data_slew_full]
-  } message]} {
-    error "close: fix step stopped: $::errorInfo"
-  }
-  lappend lines {*}[repair_setup]
-  lappend lines {*}[repair_hold fix $hold_target {} $tile_hold_margin]
-  foreach line $lines {
-    puts "close: $line"
-  }
-  lappend report_lines {*}$lines
-  if {[llength [changed_nets]]} {
-    set routed [route_changes fix]
+  if {$resume} {
+    set routed [resume_route fix]
     puts "close: $routed"
     lappend report_lines $routed $before [slack_line "fix, after"]
   } else {
-    global_route -end_incremental
-    lappend report_lines "fix: nothing to change"
+    set setup_trigger 8.0
+    set setup_margin 8.0
+    set split_feed 1
+    set before [slack_line "fix, before"]
+    snapshot
+    global_route -start_incremental
+    set lines {}
+    if {[catch {
+      lappend lines {*}[near_leaf_port_registers]
+      lappend lines {*}[feed_late_port_registers]
+      lappend lines {*}[split_slow_leaves]
+      lappend lines {*}[feed_slow_clock_buffers]
+      lappend lines {*}[repair_data_slew_full]
+    } message]} {
+      error "close: fix step stopped: $::errorInfo"
+    }
+    lappend lines {*}[repair_setup]
+    lappend lines {*}[repair_hold fix $hold_target {} $tile_hold_margin]
+    foreach line $lines {
+      puts "close: $line"
+    }
+    lappend report_lines {*}$lines
+    if {[llength [changed_nets]]} {
+      set routed [route_changes fix]
+      puts "close: $routed"
+      lappend report_lines $routed $before [slack_line "fix, after"]
+    } else {
+      global_route -end_incremental
+      lappend report_lines "fix: nothing to change"
+    }
   }
   set max_rounds 0
 }
@@ -1520,55 +1589,75 @@ if {$step eq "fix"} {
 # run, keeps the cells that it has read: a cell removed after it in the same
 # session stopped the next route with a crash in pin access.
 if {$step eq "trim"} {
-  set setup_trigger 8.0
-  set setup_margin 8.0
-  set before [slack_line "trim, before"]
-  snapshot
-  global_route -start_incremental
-  set lines {}
-  lappend lines {*}[near_leaf_port_registers 30.0]
-  lappend lines {*}[trim_hold_cells]
-  lappend lines {*}[repair_setup]
-  lappend lines {*}[repair_hold trim $hold_target {} $tile_hold_margin]
-  foreach line $lines {
-    puts "close: $line"
-  }
-  lappend report_lines {*}$lines
-  if {[llength [changed_nets]]} {
-    set routed [route_changes trim]
+  if {$resume} {
+    set routed [resume_route trim]
     puts "close: $routed"
     lappend report_lines $routed $before [slack_line "trim, after"]
   } else {
-    global_route -end_incremental
-    lappend report_lines "trim: nothing to change"
+    set setup_trigger 8.0
+    set setup_margin 8.0
+    set before [slack_line "trim, before"]
+    snapshot
+    global_route -start_incremental
+    set lines {}
+    lappend lines {*}[near_leaf_port_registers 30.0]
+    lappend lines {*}[trim_hold_cells]
+    lappend lines {*}[repair_setup]
+    lappend lines {*}[repair_hold trim $hold_target {} $tile_hold_margin]
+    foreach line $lines {
+      puts "close: $line"
+    }
+    lappend report_lines {*}$lines
+    if {[llength [changed_nets]]} {
+      set routed [route_changes trim]
+      puts "close: $routed"
+      lappend report_lines $routed $before [slack_line "trim, after"]
+    } else {
+      global_route -end_incremental
+      lappend report_lines "trim: nothing to change"
+    }
   }
   set max_rounds 0
 }
 if {$step eq "shift"} {
-  # One round of hold at the load pins, judged on the shift mode's wires.
-  # Only pins that miss get cells: a delay cell on a data pin also delays
-  # the functional paths into it, which this session does not time. In a
-  # trial on close-3's database with the usual target, four data pins of the
-  # loader and the spine at 0.4 to 3.6 ps would have taken cells too.
-  set before [slack_line "shift, before"]
-  snapshot
-  global_route -start_incremental
-  set lines [repair_hold shift $hold_target 0.0]
-  foreach line $lines {
-    puts "close: $line"
-  }
-  lappend report_lines {*}$lines
-  if {[llength [changed_nets]]} {
-    set routed [route_changes shift]
+  if {$resume} {
+    set routed [resume_route shift]
     puts "close: $routed"
     lappend report_lines $routed $before [slack_line "shift, after"]
   } else {
-    global_route -end_incremental
-    lappend report_lines "shift: nothing to change"
+    # One round of hold at the load pins, judged on the shift mode's wires.
+    # Only pins that miss get cells: a delay cell on a data pin also delays
+    # the functional paths into it, which this session does not time. In a
+    # trial on close-3's database with the usual target, four data pins of the
+    # loader and the spine at 0.4 to 3.6 ps would have taken cells too.
+    set before [slack_line "shift, before"]
+    snapshot
+    global_route -start_incremental
+    set lines [repair_hold shift $hold_target 0.0]
+    foreach line $lines {
+      puts "close: $line"
+    }
+    lappend report_lines {*}$lines
+    if {[llength [changed_nets]]} {
+      set routed [route_changes shift]
+      puts "close: $routed"
+      lappend report_lines $routed $before [slack_line "shift, after"]
+    } else {
+      global_route -end_incremental
+      lappend report_lines "shift: nothing to change"
+    }
   }
   set max_rounds 0
 }
 for {set round 1} {$round <= $max_rounds} {incr round} {
+  if {$resume} {
+    if {$round != $resume_round} continue
+    set routed [resume_route $round]
+    set resume 0
+    puts "close: $routed"
+    lappend report_lines $routed $before [slack_line "round $round, after"]
+    continue
+  }
   if {$round > 1 && ![sign_off_misses]} {
     lappend report_lines "round $round: not needed, sign-off's limits are met on the extracted wires"
     break
