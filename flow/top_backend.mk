@@ -61,7 +61,7 @@ $(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/7_route.odb $(STAMPS)/top_eco
 # rounds, one more functional round for what sign-off found after them
 # (the fix step), a round on the fix step's wires (the trim step), then the
 # shift mode's hold.
-$(eval $(call stamp_rule,top_close,$(BOLDO_ROOT)/flow/boldo_sce/close.tcl $(BOLDO_ROOT)/flow/boldo_sce/router_stops.tcl $(BOLDO_ROOT)/flow/boldo_sce/macro_edges.tcl))
+$(eval $(call stamp_rule,top_close,$(BOLDO_ROOT)/flow/boldo_sce/close.tcl $(BOLDO_ROOT)/flow/boldo_sce/router_stops.tcl $(BOLDO_ROOT)/flow/boldo_sce/reroute_window.tcl))
 $(TOP_BUILD)/7_2_close.odb: $(TOP_BUILD)/7_1_eco.odb $(STAMPS)/top_close
 	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close_func,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_CLOSE_STEP=func)
 	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close_fix,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_CLOSE_STEP=fix)

@@ -88,7 +88,7 @@ if {$attempt == 1} {
 }
 set resume [expr {$attempt > 1 && [file isfile $resume_file]}]
 open_stage [expr {$resume ? $unfinished : "$input.odb"}]
-source $::env(BOLDO_ROOT)/flow/boldo_sce/macro_edges.tcl
+source $::env(BOLDO_ROOT)/flow/boldo_sce/reroute_window.tcl
 set_max_fanout 24 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
@@ -1488,8 +1488,8 @@ proc route_changes {round} {
 # when it was stopped (runs/boldo_sce-signoff-11.rst). A route that leaves
 # violations writes the routed database, the violations, and the step's
 # report and figures so far, and ends with exit status 3. The next attempt
-# opens that database, clears the violations (clear_macro_edges, in
-# flow/boldo_sce/macro_edges.tcl), extracts, and goes on with the step
+# opens that database, clears the violations (reroute_windows, in
+# flow/boldo_sce/reroute_window.tcl), extracts, and goes on with the step
 # where the route left it. A route of the resumed attempt that leaves
 # violations does the same again, within make's six attempts; the sixth
 # writes $output.failed.odb and stops.
@@ -1517,7 +1517,7 @@ proc resume_route {round} {
   set threads [ord::thread_count]
   set_thread_count $::env(BOLDO_ROUTE_THREADS)
   set drc $reports/close.drc.$round.rpt
-  lassign [clear_macro_edges $markers_file $drc] before_count nets minutes lines
+  lassign [reroute_windows $markers_file $drc] before_count nets minutes lines
   set_thread_count $threads
   set markers [expr {[file exists $drc] ? [llength [drc_markers $drc]] : 0}]
   set line [format "%s, left for the next attempt; %d nets routed again beside the violations, %.1f min on %d threads, %d violations" \

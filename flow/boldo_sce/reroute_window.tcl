@@ -1,0 +1,161 @@
+# Routing violations that a route's iterations left, cleared by routing the
+# nets around them again on new guides
+#
+# signoff-21's closing stage stood at 12 violations (spacing, shorts and an
+# end-of-line keep-out, M2 to M6, among eight nets) from the 11th iteration
+# to the 19th, all within 1.5 um of the north-east corner of u_tile_3's
+# blockage, where the spine band turns into the channel between the west
+# wing and the centre column (runs/boldo_sce-signoff-11.rst). The tile's
+# abstract blocks M1 to M6, and the router keeps wires 72 nm off so wide a
+# shape on M4 to M6, which takes tracks beside the blockage that the global
+# router counts as free. The detailed router's iterations work inside the
+# guides, which all run through that corner.
+#
+# A first form of this blocked a band 0.1 um wide outside the blockage's
+# edges near the violations, on M2 to M6, and rerouted the nets with wires
+# there on their old guides. Tried on the ECO's database with those 12
+# violations, the route stood at 211 violations from its 5th iteration,
+# most against the bands, which are wide shapes too (runs/
+# boldo_sce-signoff-12.rst).
+#
+# Here each violation's box, grown by 2 um, is a window; overlapping windows
+# merge. The global router's capacity in each window is cut by 80% on M2 to
+# M6, every net with a wire or via in a window (and every net that a
+# violation names) loses its wires and is given new guides by the
+# incremental global router, and those nets are routed again with every
+# other wire kept.
+
+# The router's violation report as a list of {type srcs x0 y0 x1 y1 layer};
+# a violation that is not read stops the stage
+proc drc_markers {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set markers {}
+  foreach {- type srcs x0 y0 x1 y1 layer} [regexp -all -inline -line \
+      {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $type $srcs $x0 $y0 $x1 $y1 $layer]
+  }
+  if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
+    error "reroute_window: $path has a violation that is not read"
+  }
+  return $markers
+}
+
+proc boxes_meet {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax1 >= $bx0 && $ax0 <= $bx1 && $ay1 >= $by0 && $ay0 <= $by1}]
+}
+
+# Windows in um round the violations of a report, merged where they meet
+proc violation_windows {markers margin} {
+  set windows {}
+  foreach marker $markers {
+    lassign $marker - - x0 y0 x1 y1
+    set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    set merged 1
+    while {$merged} {
+      set merged 0
+      set kept {}
+      foreach window $windows {
+        if {[boxes_meet $window $box]} {
+          lassign $window wx0 wy0 wx1 wy1
+          lassign $box bx0 by0 bx1 by1
+          set box [list [expr {min($wx0, $bx0)}] [expr {min($wy0, $by0)}] [expr {max($wx1, $bx1)}] [expr {max($wy1, $by1)}]]
+          set merged 1
+        } else {
+          lappend kept $window
+        }
+      }
+      set windows $kept
+    }
+    lappend windows $box
+  }
+  return $windows
+}
+
+# Clears the violations in a report as above and routes. Call it before any
+# other global_route of the session. Returns
+# {violations-before nets-routed minutes lines}; the caller counts the
+# violations left in $drc.
+proc reroute_windows {markers_path drc} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set markers [drc_markers $markers_path]
+  set windows [violation_windows $markers 2.0]
+  set lines {}
+  set fix_nets {}
+  foreach marker $markers {
+    foreach src [split [lindex $marker 1] " "] {
+      if {[regexp {^net:(.+)$} $src -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "reroute_window: a violation names a net that is not in the design: $marker"
+        }
+        lappend fix_nets $net
+      }
+    }
+  }
+  foreach window $windows {
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment $window -layer $layer -adjustment 0.8
+    }
+    lappend lines [format "  window x %.2f to %.2f, y %.2f to %.2f" {*}[lindex $window 0] [lindex $window 2] \
+      [lindex $window 1] [lindex $window 3]]
+  }
+  set dbu_windows [lmap window $windows {lmap value $window {expr {round($value * $units)}}}]
+  # Nets with a wire or via in a window
+  odb::dbWirePathItr path_itr
+  odb::dbWirePath wire_path
+  odb::dbWirePathShape wire_shape
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || $net in $fix_nets} continue
+    path_itr begin [$net getWire]
+    set inside 0
+    while {!$inside && [path_itr getNextPath wire_path]} {
+      while {!$inside && [path_itr getNextShape wire_shape]} {
+        set shape [wire_shape cget -shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        foreach window $dbu_windows {
+          if {[boxes_meet $box $window]} {
+            set inside 1
+            break
+          }
+        }
+      }
+    }
+    if {$inside} {
+      lappend fix_nets $net
+    }
+  }
+  set fix_nets [lsort -unique $fix_nets]
+  # The incremental global router gives new guides to the nets whose
+  # connections changed: each net is taken off one of its pins and put back.
+  global_route -start_incremental
+  set unguided {}
+  foreach net $fix_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      lappend unguided [$net getName]
+      continue
+    }
+    set iterm [lindex $iterms end]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  if {[llength $unguided]} {
+    lappend lines "  nets with no cell pin, on their old guides: $unguided"
+  }
+  puts "reroute_window: [llength $markers] violations, [llength $windows] windows, [llength $fix_nets] nets lose their wires"
+  puts [join $lines \n]
+  set start [clock seconds]
+  file delete $drc {*}[glob -nocomplain $drc-*.rpt]
+  detailed_route -output_drc $drc -verbose 1 -drc_report_iter_step 5 -droute_end_iter 25
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+  return [list [llength $markers] [llength $fix_nets] $minutes $lines]
+}
