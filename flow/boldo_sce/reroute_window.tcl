@@ -18,12 +18,27 @@
 # most against the bands, which are wide shapes too (runs/
 # boldo_sce-signoff-12.rst).
 #
+# The guides are the cause. The global router's cells are 0.57 um square,
+# and the tile's edges do not fall on their edges: the cell at x 235.98 to
+# 236.55, y 54.72 to 55.29 lies two thirds inside the tile's blockage, yet
+# the guides of the violations' nets ran through it on M3 to M5 (read from
+# the database that the route left). The global router does not count the
+# 72 nm that the detailed router keeps from the blockage there.
+#
+# A second form gave the nets in a window round the violations new guides
+# by the incremental global router, with the window's capacity cut. The
+# incremental router of a session that has not run a global route reroutes
+# no net (GRT-0014, 0 nets, both after taking a pin off each net and putting
+# it back, and after grt::add_net_to_route), so those nets kept their
+# guides, and the route went as the first attempt's had: 20 violations at
+# its 10th iteration, all at the same corner.
+#
 # Here each violation's box, grown by 2 um, is a window; overlapping windows
-# merge. The global router's capacity in each window is cut by 80% on M2 to
-# M6, every net with a wire or via in a window (and every net that a
-# violation names) loses its wires and is given new guides by the
-# incremental global router, and those nets are routed again with every
-# other wire kept.
+# merge. Every net with a wire or via in a window, and every net that a
+# violation names, loses its wires. The global router then routes the whole
+# design again, with the route stage's layer adjustment (0.25) and its
+# capacity cut by 80% on M2 to M6 in each window, which gives every net new
+# guides; the nets without wires are then routed with every other wire kept.
 
 # The router's violation report as a list of {type srcs x0 y0 x1 y1 layer};
 # a violation that is not read stops the stage
@@ -130,27 +145,13 @@ proc reroute_windows {markers_path drc} {
     }
   }
   set fix_nets [lsort -unique $fix_nets]
-  # The incremental global router gives new guides to the nets whose
-  # connections changed: each net is taken off one of its pins and put back.
-  global_route -start_incremental
-  set unguided {}
   foreach net $fix_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterms [$net getITerms]
-    if {![llength $iterms]} {
-      lappend unguided [$net getName]
-      continue
-    }
-    set iterm [lindex $iterms end]
-    $iterm disconnect
-    $iterm connect $net
   }
-  global_route -end_incremental
-  if {[llength $unguided]} {
-    lappend lines "  nets with no cell pin, on their old guides: $unguided"
-  }
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -allow_congestion -verbose
   puts "reroute_window: [llength $markers] violations, [llength $windows] windows, [llength $fix_nets] nets lose their wires"
   puts [join $lines \n]
   set start [clock seconds]
