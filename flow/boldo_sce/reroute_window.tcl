@@ -33,12 +33,21 @@
 # guides, and the route went as the first attempt's had: 20 violations at
 # its 10th iteration, all at the same corner.
 #
-# Here each violation's box, grown by 2 um, is a window; overlapping windows
-# merge. Every net with a wire or via in a window, and every net that a
-# violation names, loses its wires. The global router then routes the whole
-# design again, with the route stage's layer adjustment (0.25) and its
-# capacity cut by 80% on M2 to M6 in each window, which gives every net new
-# guides; the nets without wires are then routed with every other wire kept.
+# A third form cut the capacity by 80% in the whole 2 um window round the
+# violations, where cell pins lie too, and took every net with a wire there
+# off, clock nets among them. The global router's extra iterations sent
+# those nets far round: 135 nets came out more than 5 fF heavier, up to
+# 66 fF, the clock nets clknet_3_0_1_clk_regs and clknet_5_3_0_clk_regs
+# from 17 and 20 fF to 78 and 83 fF, and the round's extracted timing read
+# -1035 ps setup and -820 ps hold (runs/boldo_sce-signoff-12.rst).
+#
+# Here each violation's box, grown by 1 um, is a window; overlapping
+# windows merge. Every net with a wire or via in a window, other than a
+# clock net, and every net that a violation names, loses its wires. The
+# global router's capacity is cut by 90% on M2 to M6 only in its routing
+# cells that a violation touches, and the global router then routes the
+# nets without wires, with the route stage's layer adjustment (0.25), which
+# gives them new guides; they are then routed with every other wire kept.
 
 # The router's violation report as a list of {type srcs x0 y0 x1 y1 layer};
 # a violation that is not read stops the stage
@@ -98,7 +107,7 @@ proc reroute_windows {markers_path drc} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set markers [drc_markers $markers_path]
-  set windows [violation_windows $markers 2.0]
+  set windows [violation_windows $markers 1.0]
   set lines {}
   set fix_nets {}
   foreach marker $markers {
@@ -112,10 +121,46 @@ proc reroute_windows {markers_path drc} {
       }
     }
   }
-  foreach window $windows {
-    foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment $window -layer $layer -adjustment 0.8
+  # The global routing cells that a violation touches
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  set cells {}
+  foreach marker $markers {
+    lassign $marker - - x0 y0 x1 y1
+    set cx0 [$die xMin]; set cx1 [$die xMax]
+    set cy0 [$die yMin]; set cy1 [$die yMax]
+    foreach x $grid_x {
+      if {$x <= round($x0 * $units)} { set cx0 $x }
+      if {$x >= round($x1 * $units) && $x < $cx1} { set cx1 $x }
     }
+    foreach y $grid_y {
+      if {$y <= round($y0 * $units)} { set cy0 $y }
+      if {$y >= round($y1 * $units) && $y < $cy1} { set cy1 $y }
+    }
+    # A violation on a cell edge takes the cell above or to the right too
+    if {$cx1 <= $cx0} {
+      set cx1 [lindex $grid_x [expr {min([lsearch -exact $grid_x $cx0] + 1, [llength $grid_x] - 1)}]]
+    }
+    if {$cy1 <= $cy0} {
+      set cy1 [lindex $grid_y [expr {min([lsearch -exact $grid_y $cy0] + 1, [llength $grid_y] - 1)}]]
+    }
+    # 10 nm inside the cell, so that its neighbours keep their capacity
+    set cell [lmap value [list [expr {$cx0 + 10}] [expr {$cy0 + 10}] [expr {$cx1 - 10}] [expr {$cy1 - 10}]] \
+      {expr {double($value) / $units}}]
+    if {$cell ni $cells} {
+      lappend cells $cell
+    }
+  }
+  foreach cell $cells {
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment $cell -layer $layer -adjustment 0.9
+    }
+    lappend lines [format "  capacity cut at x %.2f to %.2f, y %.2f to %.2f" [lindex $cell 0] [lindex $cell 2] \
+      [lindex $cell 1] [lindex $cell 3]]
+  }
+  foreach window $windows {
     lappend lines [format "  window x %.2f to %.2f, y %.2f to %.2f" {*}[lindex $window 0] [lindex $window 2] \
       [lindex $window 1] [lindex $window 3]]
   }
@@ -125,7 +170,7 @@ proc reroute_windows {markers_path drc} {
   odb::dbWirePath wire_path
   odb::dbWirePathShape wire_shape
   foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" || $net in $fix_nets} continue
+    if {[$net getWire] eq "NULL" || $net in $fix_nets || [$net getSigType] eq "CLOCK"} continue
     path_itr begin [$net getWire]
     set inside 0
     while {!$inside && [path_itr getNextPath wire_path]} {
