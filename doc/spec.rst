@@ -1087,6 +1087,23 @@ and ends with exit status 3, and make runs the step again; the new session
 takes those nets' wires off before that route. A step has at most six
 attempts, and a route that names no new net stops it.
 
+A route that ends with violations hands on its routed database instead of
+stopping. The ECO's functional step blocks the last track beside a memory
+edge that a violation touches (flow/boldo_sce/eco.tcl, Violations beside a
+macro). The closing stage's routes stop after 25 iterations; a step whose
+route leaves violations writes the routed database, the violations and its
+report so far, and ends with exit status 3. The next attempt opens that
+database, takes the wires off every net other than a clock net with a
+wire within 1 um of a violation, gives those nets new guides from a global
+route with the capacity cut by 90% in the global routing cells that a
+violation touches, routes them, and goes on with the step
+(flow/boldo_sce/reroute_window.tcl). In signoff-21 and signoff-22 the
+closing stage's violations that its router's iterations did not clear all
+lay at the north-east corner of ``u_tile_3``, where the global routing cell
+at x 235.98 to 236.55, y 54.72 to 55.29 um lies two thirds inside the
+tile's blockage and the guides of a dozen nets ran through it
+(runs/boldo_sce-signoff-12.rst).
+
 
 Tile port budgets
 =================

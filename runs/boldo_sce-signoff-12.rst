@@ -1,0 +1,149 @@
+signoff-22: the closing stage's stalled route at u_tile_3's corner
+=================================================================
+
+This run takes signoff-21's top (runs/boldo_sce-signoff-11.rst: 7_1_eco
+481f1a76, the register port without reset on its crossing data) into the
+closing stage again. It ran in a new clean clone, /work/clean, whose build
+folder links the same /var/cache folder as signoff-20 and signoff-21, so
+that every database up to 7_1_eco was kept and make found every stamp up
+to the ECO current.
+
+The cause
+---------
+
+signoff-21's two runs of the closing stage's functional step had stood at
+5 or 6 violations from the 39th iteration, and at 12 from the 11th, all
+within 1.5 um of (236.54, 55.08) um: the north-east corner of
+``u_tile_3``'s blockage. Read from the tile's abstract, from 7_1_eco and
+from the database that this run's route left (below):
+
+* The tile's abstract blocks M1 to M6 over x 1.08 to 114.48 um of its
+  115.56 um width, and over its whole height. ``u_tile_3`` (R0, the west
+  wing's inner tile in the south row) has its pins on its north edge, all
+  west of x 225 um, so nothing of the tile's own lies at that corner. Its
+  east strip, x 236.544 to 237.624 um, and the 4.32 um channel east of it
+  carry the nets between the spine band and the bottom of the centre
+  column: 93 nets had wires in that strip in 7_1_eco.
+* The kit's tech LEF sets ``USEMINSPACING OBS OFF`` and a spacing of 72 nm
+  for wide shapes on M4 to M6 (``SPACINGTABLE``, widths from 25 nm on M4
+  and M5, 33 nm on M6). The blockage is one wide shape, so the detailed
+  router keeps wires 72 nm off it, and the first two M4 tracks above the
+  tile's north edge are of no use there.
+* The global router's cells are 570 nm square from the die's origin. The
+  cell at x 235.98 to 236.55, y 54.72 to 55.29 um lies two thirds inside
+  the blockage, yet the guides of net16635, net17023, u_spine/net10733 and
+  others ran down through it on M3 to M5, since the global router counts
+  the tracks that the blockage leaves in it and not the 72 nm beside it.
+* Each stalled violation lay against the blockage or between two of those
+  nets: an M2 wire on the track at y 55.080 (the blockage's north edge)
+  ending 7 nm east of the corner, M4 to M6 wires 37 to 53 nm from the east
+  edge, an M7 to M6 via of net16635 over the tile whose M6 landing reached
+  into the blockage and the tile's VSS pin.
+
+In 7_1_eco, routed in full by the ECO, the same corner was clean. The
+closing stage's first round routes again only the 691 nets that it
+changed, 148 of them for slew, many of them spine nets through that strip,
+with every other wire kept; the router's iterations work inside the
+guides, which all lead into that cell.
+
+The flow's change
+-----------------
+
+The closing stage's routes now stop after 25 iterations (commit 9686b00),
+so a route that stalls ends in about 40 minutes instead of running on at
+about 20 minutes an iteration. A step whose route leaves violations writes
+its routed database (``$output.unfinished.odb``), the violations and its
+report so far, and ends with exit status 3; make runs it again, and that
+attempt opens the routed database and goes on from the route. How the
+resumed attempt clears the violations took four forms, all tried on this
+run's stalled database or on 7_1_eco:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form (commit)
+     - what it did
+     - result
+   * - bands (9686b00)
+     - a band 0.1 um wide outside each blockage edge that a violation
+       touched, 3 um either way along it, on M2 to M6; the nets with a wire
+       in a band lost their wires
+     - tried on 7_1_eco with signoff-21's twelve violations (22 nets, 4
+       threads): 211 violations from the 5th iteration, most against the
+       bands, which are wide shapes too; stopped
+   * - window, incremental guides (5c8c877)
+     - every net with a wire within 2 um of a violation lost its wires,
+       and the incremental global router was to give them new guides with
+       80% of the window's capacity cut
+     - the incremental router of a fresh session rerouted no net (GRT-0014:
+       0 routed nets, both after a pin of each net was taken off and put
+       back and after ``grt::add_net_to_route``), so the 218 nets kept
+       their guides; as the third attempt of this run: 10 violations after
+       25 iterations, 39.2 minutes
+   * - window, new guides (b66fdf8)
+     - the same nets, then a full ``global_route``, which routes only the
+       nets without wires (213, 68 s), with the window's capacity cut by 80%
+     - as the fourth attempt: 0 violations at the 5th iteration, 11.0
+       minutes; but the global router's 50 extra iterations sent the nets
+       round the window: 135 nets grew by more than 5 fF, up to 66 fF,
+       clknet_3_0_1_clk_regs from 17 to 78 fF and clknet_5_3_0_clk_regs
+       from 20 to 83 fF, and the extracted round read -1035.2 ps setup at
+       SS and -819.9 ps hold at FF (the hold path's capture clock through
+       those two nets, 293 and 283 ps a stage). The step was stopped in
+       its second round.
+   * - cells, new guides (08ec728)
+     - every net other than a clock net with a wire within 1 um of a
+       violation (134 nets) loses its wires; the capacity is cut by 90% on
+       M2 to M6 only in the five global routing cells that a violation
+       touches; a full ``global_route`` gives the 133 nets with pins new
+       guides (7 extra iterations, 16,460 um)
+     - see below
+
+The run
+-------
+
+``make top-close THREADS=14`` at 9686b00, started at 10:18:
+
+* Attempt 1 made round 1's edits (from -57.8 ps setup at SS after taking
+  hold cells off five scan input trunks, 3.1 ps after sizing; 148 data nets
+  over 305 ps; 175 hold endpoints under 8 ps) and stopped on DRT-1231 at
+  ``u_spine/wing[0].tile[1].wgt_data_stage2_q[29]$_DFF_P_/SE``
+  (``scan_enable_net013129``), as in signoff-21, after 869 s.
+* Attempt 2 made the same edits and routed 694 nets: 5,871 violations
+  after the first iteration, 72 by the fifth, 12 from the tenth, 9 at the
+  25th, where the route now stops (40.8 minutes). It wrote the routed
+  database, and its report of violations put all nine at the same corner
+  (M2 to M6 against the blockage, an M3 short between net13796 and
+  u_spine/net12785, an M6 short of net16635 with the tile's VSS pin).
+* Attempts 3 and 4 ran the second and third forms above, the clone being
+  brought to 5c8c877 and b66fdf8 while attempt 2 routed. Attempt 4 was
+  stopped in its second round once its timing was read.
+
+The fourth form was then run by hand at 08ec728, from make's own recipe
+(``make -n top-close THREADS=14``), with the attempts counted from 3 and
+the log appended to, on attempt 2's routed database, violations and report,
+which had been copied aside before attempt 3 began. Its round 1 line:
+
+.. code-block:: text
+
+   round 1: 694 nets routed again (691 changed, 3 named by the router), 2 detailed routes, 40.8 min on 14 threads, 9 violations, left for the next attempt; 134 nets routed again beside the violations, 9.2 min on 14 threads, 0 violations
+     capacity cut at x 235.99 to 237.11, y 54.73 to 55.28
+     capacity cut at x 235.99 to 236.54, y 54.73 to 55.28
+     capacity cut at x 235.99 to 237.11, y 54.16 to 54.71
+     capacity cut at x 236.56 to 237.11, y 54.73 to 55.28
+     capacity cut at x 235.99 to 236.54, y 51.88 to 52.43
+     window x 235.41 to 237.79, y 51.22 to 56.28
+   round 1, before     slow setup  -78.2 hold   14.7  typical setup  131.0 hold    0.1  fast setup  194.6 hold  -14.7
+   round 1, after      slow setup -120.2 hold   -4.2  typical setup   94.2 hold  -32.9  fast setup  194.8 hold  -58.4
+   round 2: 587 nets routed again (301 changed, 0 named by the router), 3 detailed routes, 9.7 min on 14 threads, 0 violations
+   round 2, after      slow setup    2.2 hold   14.7  typical setup  131.8 hold   14.9  fast setup  195.1 hold    3.9
+
+The route after the cut had 2,827 violations after its 0th iteration and 0 after its 3rd. Set
+against 7_1_eco's extraction, 34 nets came out of round 1 more than 5 fF
+heavier (135 with the third form), the largest being the new slew
+buffers' nets and a split clock leaf, which round 1 changed. Round 1's
+hold at -58.4 ps (FF) after the route is of the size close-7 read after its
+first round (-59.8 ps, runs/boldo_sce-close-7.rst); round 2 mended it.
+After round 2: 1 hold endpoint under 4 ps, 56 data pins over 305 ps at SS,
+5 clock pins over 55 ps at TT, no capacitance violation, cell area 8,887.9
+um2. 7_2_close_func 187f841d, 1,557 s for the resumed attempt.
