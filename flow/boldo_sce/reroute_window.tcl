@@ -1,53 +1,33 @@
 # Routing violations that a route's iterations left, cleared by routing the
-# nets around them again on new guides
+# nets beside them again on new guides
 #
-# signoff-21's closing stage stood at 12 violations (spacing, shorts and an
-# end-of-line keep-out, M2 to M6, among eight nets) from the 11th iteration
-# to the 19th, all within 1.5 um of the north-east corner of u_tile_3's
-# blockage, where the spine band turns into the channel between the west
-# wing and the centre column (runs/boldo_sce-signoff-11.rst). The tile's
-# abstract blocks M1 to M6, and the router keeps wires 72 nm off so wide a
-# shape on M4 to M6, which takes tracks beside the blockage that the global
-# router counts as free. The detailed router's iterations work inside the
-# guides, which all run through that corner.
+# The tile's abstract blocks M1 to M6 over its outline less 1.08 um strips
+# on its west and east sides, and the kit's tech LEF keeps wires 72 nm off
+# so wide a shape on M4 to M6 (USEMINSPACING OBS OFF, SPACINGTABLE). The
+# global router's cells are 0.57 um square and do not meet the tile's
+# edges: at u_tile_3's north-east corner the cell at x 235.98 to 236.55, y
+# 54.72 to 55.29 lies two thirds inside the blockage, the router counts the
+# tracks left in it but not the 72 nm beside the blockage, and the guides of
+# a dozen nets ran through it. The closing stage's routes, which reroute
+# only the nets that a round changed with every other wire kept, stood at 5
+# to 12 violations there for hours in signoff-21 and signoff-22
+# (runs/boldo_sce-signoff-11.rst, runs/boldo_sce-signoff-12.rst).
 #
-# A first form of this blocked a band 0.1 um wide outside the blockage's
-# edges near the violations, on M2 to M6, and rerouted the nets with wires
-# there on their old guides. Tried on the ECO's database with those 12
-# violations, the route stood at 211 violations from its 5th iteration,
-# most against the bands, which are wide shapes too (runs/
-# boldo_sce-signoff-12.rst).
+# Each violation's box, grown by 1 um, is a window; overlapping windows
+# merge. Every net with a wire or via in a window, other than a clock net,
+# and every net that a violation names, loses its wires. The global
+# router's capacity is cut by 90% on M2 to M6 in the cells that a violation
+# touches, and a global route, which routes only the nets without wires,
+# gives those nets new guides round them, with the route stage's layer
+# adjustment (0.25). They are then routed with every other wire kept.
 #
-# The guides are the cause. The global router's cells are 0.57 um square,
-# and the tile's edges do not fall on their edges: the cell at x 235.98 to
-# 236.55, y 54.72 to 55.29 lies two thirds inside the tile's blockage, yet
-# the guides of the violations' nets ran through it on M3 to M5 (read from
-# the database that the route left). The global router does not count the
-# 72 nm that the detailed router keeps from the blockage there.
-#
-# A second form gave the nets in a window round the violations new guides
-# by the incremental global router, with the window's capacity cut. The
-# incremental router of a session that has not run a global route reroutes
-# no net (GRT-0014, 0 nets, both after taking a pin off each net and putting
-# it back, and after grt::add_net_to_route), so those nets kept their
-# guides, and the route went as the first attempt's had: 20 violations at
-# its 10th iteration, all at the same corner.
-#
-# A third form cut the capacity by 80% in the whole 2 um window round the
-# violations, where cell pins lie too, and took every net with a wire there
-# off, clock nets among them. The global router's extra iterations sent
-# those nets far round: 135 nets came out more than 5 fF heavier, up to
-# 66 fF, the clock nets clknet_3_0_1_clk_regs and clknet_5_3_0_clk_regs
-# from 17 and 20 fF to 78 and 83 fF, and the round's extracted timing read
-# -1035 ps setup and -820 ps hold (runs/boldo_sce-signoff-12.rst).
-#
-# Here each violation's box, grown by 1 um, is a window; overlapping
-# windows merge. Every net with a wire or via in a window, other than a
-# clock net, and every net that a violation names, loses its wires. The
-# global router's capacity is cut by 90% on M2 to M6 only in its routing
-# cells that a violation touches, and the global router then routes the
-# nets without wires, with the route stage's layer adjustment (0.25), which
-# gives them new guides; they are then routed with every other wire kept.
+# Why not otherwise (runs/boldo_sce-signoff-12.rst): bands blocked beside
+# the blockage's edges are wide shapes too and left 211 violations; the
+# incremental global router of a fresh session reroutes no net, so nets
+# kept their old guides and the route stalled as before; a cut over the
+# whole window, where cell pins lie, and clock nets taken off too, sent
+# nets and two clock nets far round (up to 66 fF more) and the round read
+# -1035 ps setup.
 
 # The router's violation report as a list of {type srcs x0 y0 x1 y1 layer};
 # a violation that is not read stops the stage
