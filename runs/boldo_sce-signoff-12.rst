@@ -147,3 +147,70 @@ first round (-59.8 ps, runs/boldo_sce-close-7.rst); round 2 mended it.
 After round 2: 1 hold endpoint under 4 ps, 56 data pins over 305 ps at SS,
 5 clock pins over 55 ps at TT, no capacitance violation, cell area 8,887.9
 um2. 7_2_close_func 187f841d, 1,557 s for the resumed attempt.
+
+The fix, trim and shift steps followed in the same hand run, each as make
+runs it, and each route ended with no violation without a resumed attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - routed
+     - after, setup SS / TT / FF (ps)
+     - after, hold SS / TT / FF (ps)
+     - database, session
+   * - fix
+     - 118 nets, 13.9 min, 0 violations
+     - -1.3 / 131.7 / 195.0
+     - 11.9 / 10.4 / -6.4
+     - 609a1a71, 1,144 s
+   * - trim
+     - 116 nets, 9.3 min, 0 violations
+     - 8.2 / 130.7 / 194.0
+     - 12.7 / 14.1 / 4.0
+     - 6ab6c3b8, 855 s
+   * - shift (shift mode)
+     - 2 nets, 5.7 min, 0 violations
+     - (shift mode)
+     - 12.7 / 14.1 / 2.2
+     - 7_2_close 49e3f493, 644 s
+
+Left on the final wires (close.shift.rpt): 1 shift-mode hold endpoint under
+4 ps, 46 data pins over 305 ps at SS, 2 register clock pins over 55 ps at
+TT, no capacitance violation, 8,897.2 um2 of cells.
+
+Slow pins on the final wires
+----------------------------
+
+Of the 46 pins, 39 are over the kit's 320 ps at SS in the trim step's own
+report (close.trim.timing.rpt): 38 tile pins, up to 1,143 ps at
+``u_tile_0/act_data[8]``, and one cell pin,
+``u_regs/close_fix_buffer317492/A`` at 545 ps. The closing stage leaves
+tile pins alone since signoff-14 flagged none (its comment in close.tcl);
+whether sign-off flags them on this design is for the sign-off run below.
+Read from the databases:
+
+* ``net9149`` (``place9150`` at x 200 um to ``u_tile_0/act_data[8]`` at x
+  15 um) has 386.5 um of wire in 7_route already, 129 um of it on M2, for
+  about 193 um between its pins. The route stage made that detour.
+* ``u_regs/net10172`` had 184 um of wire, almost all on M6 and M7, in
+  7_1_eco. The fix step put a buffer half-way along it (slew 371 ps), and
+  the new net from the driver at x 124 um to that buffer at x 198 um was
+  routed with 157 um of M2 and 123 um of M3. Its guide, from the closing
+  stage's incremental global route, has 47 boxes on M2 and M3 alone: up to
+  the die's top edge at y 127 um, east along it to x 237 um, and back down
+  and west to x 198 um. So the closing stage's new nets can get guides
+  far longer than their pins' distance, on the most resistive layers.
+
+What this run did not do
+------------------------
+
+While the hand run's shift step ended at 13:36, a script waiting on it
+wrote the closing stage's content stamp by hand (content_stamp.sh, as make
+writes it, at 52fe000) and started ``make signoff``. The stamp was then
+newer than 7_2_close.odb, so make began the closing stage again; it was
+stopped within ten minutes, in its first attempt's edits, but its start had
+emptied 7_2_close_func.log and removed its time file: the functional step's
+log of this run is lost, and the figures above were read from it before.
+No database was touched. 7_2_close.odb's date was then set by hand
+(``touch``), and ``make signoff THREADS=14`` was started again at 13:47.
