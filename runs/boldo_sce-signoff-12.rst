@@ -201,6 +201,12 @@ Read from the databases:
   the die's top edge at y 127 um, east along it to x 237 um, and back down
   and west to x 198 um. So the closing stage's new nets can get guides
   far longer than their pins' distance, on the most resistive layers.
+* A trial on 7_2_close_fix.odb, not part of the flow: that net's wires
+  taken off and a full ``global_route`` run with the route stage's layer
+  adjustment (0.25), which routed that one net (GRT-0014) and gave it 28
+  guide boxes over 77 um, along y 68.4 to 69.0 um, mostly on M6. The full
+  global route, which routes only the nets without wires, gives a direct
+  guide where the closing stage's incremental one did not.
 
 What this run did not do
 ------------------------

@@ -103,3 +103,5 @@ eco-8,2026-12-25,9fecb9e,boldo_sce,timing ECO,,,,,18,,,"trial of the ECO's viola
 signoff-21,2026-12-25,6727ef2,boldo_sce,timing ECO,-78.2,-262.5,-14.7,0,0,8864.9,481f1a7663134c9a,"make signoff at bb3a1d6 on signoff-20's build: ECO attempt 1 (70.9 min route) left the same M2 spacing violation at map buffer 0 and stopped; the resumed attempt of 6727ef2, run by hand from make's recipe on that attempt's database, blocked the memory's last M3 track and routed u_spine/_1446_ again in 8.0 min, 0 violations; figures on extracted wires (runs/boldo_sce-signoff-11.rst)"
 signoff-21,2026-12-25,6727ef2,boldo_sce,closing ECO,-57.8,,,0,5,,,"make signoff on signoff-21's ECO database: closing stage's functional step, round 1, started at -57.8 ps setup at SS (3.1 ps after sizing), 175 hold endpoints under 8 ps; attempt 1 stopped on DRT-1231, attempt 2's route at 5 violations in its 52nd iteration (about 20 min an iteration) when stopped at 08:40; a rerun at 81d8fb3 reported 12 violations at its 15th iteration, all at u_tile_3's north edge 1.08 um from its north-east corner; no final database, no sign-off of the top (runs/boldo_sce-signoff-11.rst)"
 signoff-21,2026-12-25,6727ef2,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff at bb3a1d6 and again at 6727ef2 on signoff-20's build: tile unchanged, SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-11.rst)"
+signoff-22,2026-12-25,08ec728,boldo_sce,closing ECO,8.2,0.0,4.0,0,0,8897.2,49e3f4935802f2ae,"make top-close at 9686b00 on signoff-21's ECO database: functional step attempt 1 stopped on DRT-1231, attempt 2's route stopped at 25 iterations with 9 violations at u_tile_3's north-east corner and wrote its routed database; attempts 3 and 4 (5c8c877, b66fdf8) were trials of the resumed route, the fourth stopped on its -1035 ps timing; attempts 3 on run by hand at 08ec728 on attempt 2's database: 134 nets on new guides, 0 violations; fix, trim and shift steps 0 violations each; figures are the finishing report's on extracted wires (setup SS, hold FF); content stamp written by hand (runs/boldo_sce-signoff-12.rst)"
+signoff-22,2026-12-25,52fe000,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff on signoff-21's build, twice: tile unchanged, SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-12.rst)"
