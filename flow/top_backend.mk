@@ -1,6 +1,6 @@
-# boldo_sce back end: register cloning, clock tree, routing, finishing, views
+# boldo_sce back end: register cloning, clock tree, routing, slow-pin reroute, finishing, views
 
-.PHONY: top-clone top-cts top-groute top-route top-eco top-close top-final top-gds top-views
+.PHONY: top-clone top-cts top-groute top-route top-eco top-close top-slew top-final top-gds top-views
 
 TOP_BUILD = $(BUILD)/boldo_sce
 TOP_FAST_LIBS = $(FAST_LIBS) $(MEMORY_LIBS) $(TILE_VIEWS)/boldo_tile_fast.lib
@@ -16,6 +16,7 @@ top-groute: $(TOP_BUILD)/7_0_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_1_eco.odb
 top-close: $(TOP_BUILD)/7_2_close.odb
+top-slew: $(TOP_BUILD)/7_3_slew.odb
 top-final top-gds: $(TOP_FINAL)
 top-views: $(TOP_VIEW_FILES)
 
@@ -68,11 +69,17 @@ $(TOP_BUILD)/7_2_close.odb: $(TOP_BUILD)/7_1_eco.odb $(STAMPS)/top_close
 	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close_trim,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_CLOSE_STEP=trim)
 	$(call run_stage,boldo_sce,flow/boldo_sce/close.tcl,7_2_close,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) BOLDO_CLOSE_STEP=shift)
 
+# Nets into cell pins still over the slew target at SS are routed again on
+# new guides (flow/boldo_sce/slew_route.tcl).
+$(eval $(call stamp_rule,top_slew,$(BOLDO_ROOT)/flow/boldo_sce/slew_route.tcl))
+$(TOP_BUILD)/7_3_slew.odb: $(TOP_BUILD)/7_2_close.odb $(STAMPS)/top_slew
+	$(call run_stage,boldo_sce,flow/boldo_sce/slew_route.tcl,7_3_slew,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_ROUTE_THREADS=$(TOP_ROUTE_THREADS))
+
 # The tile's own layout goes into the top's GDS. The fanout report is written
 # here but judged by check-fanout-final, so that a miss does not stop the
 # stages and checks after this one.
 $(eval $(call stamp_rule,top_finish,$(BOLDO_ROOT)/flow/boldo_sce/finish.tcl))
-$(TOP_FINAL) &: $(TOP_BUILD)/7_2_close.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
+$(TOP_FINAL) &: $(TOP_BUILD)/7_3_slew.odb $(STAMPS)/top_finish $(BUILD)/boldo_tile/final.gds
 	$(call run_stage,boldo_sce,flow/boldo_sce/finish.tcl,8_finish,$(TOP_LIBS),BOLDO_FAST_LIBS="$(TOP_FAST_LIBS)" BOLDO_TILE_GDS=$(BUILD)/boldo_tile/final.gds BOLDO_TILE_LEF=$(TILE_VIEWS)/boldo_tile.lef)
 	-$(call fanout,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/reports/fanout.final.txt)
 

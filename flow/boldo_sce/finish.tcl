@@ -13,7 +13,7 @@ foreach liberty $::env(BOLDO_FAST_LIBS) {
 set ::env(BOLDO_LIBS) {}
 source $::env(BOLDO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-open_stage 7_2_close.odb
+open_stage 7_3_slew.odb
 set_max_fanout 24 [current_design]
 
 set block [ord::get_db_block]
