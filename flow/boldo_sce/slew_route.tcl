@@ -12,12 +12,17 @@
 # mostly on M6 (runs/boldo_sce-signoff-12.rst).
 #
 # Here the cell input pins over 305 ps at SS on the closing stage's
-# extracted wires are found; their nets, other than clock nets, lose their
-# wires, the global router gives them new guides with the route stage's
+# extracted wires are found. Their nets, other than clock nets, whose wires
+# run more than 1.5 times their pins' half-perimeter plus 10 um, lose their
+# wires; the global router gives them new guides with the route stage's
 # layer adjustment (0.25), and they are routed with every other wire kept.
+# A net that is slow but routed about as short as its pins allow is left:
+# in the first run of this stage, u_regs/net10150 (309 ps, 170 um of M6 and
+# M7 on a direct route) went to 533 ps on its new guide, and setup at SS
+# from +8.2 to -42.9 ps (runs/boldo_sce-signoff-12.rst).
 # Pins of the tiles and memories are left, as the closing stage leaves
 # them. The stage stops if a route violation is left, or if a cell pin is
-# still over the kit's 320 ps at SS once the routed wires are extracted.
+# over the kit's 320 ps at SS once the routed wires are extracted.
 define_corners slow fast
 foreach liberty $::env(BOLDO_LIBS) {
   read_liberty -corner slow $liberty
@@ -57,6 +62,48 @@ proc slack_line {label} {
 # and memories, and ports, are left out. The SDC sets no limit of its own,
 # so the kit's 320 ps is put back after. A line of the report that is not
 # understood stops the stage.
+# Routed length in um of a net's wires, and its pins' half-perimeter
+proc routed_length {net} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set length 0
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWirePathItr path_itr
+    odb::dbWirePath wire_path
+    odb::dbWirePathShape wire_shape
+    path_itr begin [$net getWire]
+    while {[path_itr getNextPath wire_path]} {
+      while {[path_itr getNextShape wire_shape]} {
+        set shape [wire_shape cget -shape]
+        if {[$shape isVia]} continue
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [expr {double($length) / $units}]
+}
+proc pin_half_perimeter {net} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+}
+
 proc slow_cell_pins {limit} {
   set_max_transition $limit [current_design]
   with_output_to_variable text "report_check_types -max_slew -violators -scenes slow -digits 1"
@@ -93,7 +140,15 @@ foreach entry $pins {
     lappend report_lines "  $name $slew ps, on clock net [$net getName], left"
     continue
   }
-  lappend report_lines "  $name $slew ps, net [$net getName]"
+  set length [routed_length $net]
+  set span [pin_half_perimeter $net]
+  if {$length <= 1.5 * $span + 10.0} {
+    lappend report_lines [format "  %s %s ps, net %s, %.1f um routed for %.1f um between its pins, left" \
+      $name $slew [$net getName] $length $span]
+    continue
+  }
+  lappend report_lines [format "  %s %s ps, net %s, %.1f um routed for %.1f um between its pins" \
+    $name $slew [$net getName] $length $span]
   if {$net ni $nets} {
     lappend nets $net
   }
