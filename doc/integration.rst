@@ -446,12 +446,17 @@ Open items
 
 * The current design is not signed off. Its register port changed after
   signoff-19 (commit 54a4b96). Its top has been through the timing ECO
-  (run signoff-21, with no routing violation) but not through the closing
-  stage, finishing and sign-off: the closing stage's route still had five
-  violations when that run was stopped. The tile is unchanged and gives
-  SIGNOFF PASS. The design before that change gave SIGNOFF PASS for both
-  levels in run signoff-19 (commit 8538b50), and the figures in these notes
-  that name a run are of that design or earlier.
+  (run signoff-21) and the closing stage (run signoff-22), and its sign-off
+  of signoff-22 failed on one buffer input's slew (545 ps against 320), on
+  seven port registers up to 63 ps from the mean clock arrival (against
+  47.15 ps), on two register clock pins at 71.5 ps of slew at TT (against
+  60), and on a static drop of 2.34% on VSS (against 2.2%); flat timing
+  across both levels read -101.7 ps setup at SS into ``u_tile_0``. The
+  slow-pin reroute stage has since routed the buffer's input net again, and
+  the top has not been signed off on that database. The tile is unchanged
+  and gives SIGNOFF PASS. The design before that change gave SIGNOFF PASS
+  for both levels in run signoff-19 (commit 8538b50), and the figures in
+  these notes that name a run are of that design or earlier.
 * The hand-off was last built from the views of run close-6 (the databases
   of signoff-16), a design before the register port change. It must be
   built again from the current design's final databases.

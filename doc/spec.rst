@@ -1066,6 +1066,12 @@ The top is synthesized by ORFS and then built by our own OpenROAD stages
        (runs/boldo_sce-close-6.rst). Last, in a session with the shift
        mode's constraints, a delay cell at each load pin that misses the
        shift mode's hold
+   * - slow-pin reroute
+     - 7_3_slew
+     - the nets into cell pins over 305 ps of slew at SS that are routed
+       more than 1.5 times their pins' half-perimeter plus 10 um lose their
+       wires, get guides from a global route and are routed again; the
+       stage stops if a cell pin is over 320 ps once extracted
    * - finishing, views
      - final, views
      - fill, GDS with the tile's layout, netlist, SPEF, LEF and Liberty

@@ -1,5 +1,5 @@
 signoff-22: the closing stage's stalled route at u_tile_3's corner
-=================================================================
+==================================================================
 
 This run takes signoff-21's top (runs/boldo_sce-signoff-11.rst: 7_1_eco
 481f1a76, the register port without reset on its crossing data) into the
@@ -220,3 +220,44 @@ emptied 7_2_close_func.log and removed its time file: the functional step's
 log of this run is lost, and the figures above were read from it before.
 No database was touched. 7_2_close.odb's date was then set by hand
 (``touch``), and ``make signoff THREADS=14`` was started again at 13:47.
+
+Sign-off of the closed top
+--------------------------
+
+``make signoff THREADS=14`` at 52fe000 (the flow files as at 08ec728),
+from 13:47. The tile gave SIGNOFF PASS again (28 checks). The finishing
+stage ran on 7_2_close 49e3f493 (its report: setup +8.2 ps at SS, hold +4.0
+ps at FF, every row filled), the fanout check passed (2,290 flops, at most
+24 loads), and the top's sign-off gave:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst u_regs/close_fix_buffer317492/A 0.5449 ns (at most 0.32)
+           (the same pin in every mode and corner)
+   FAIL  clocks       11 of 16 items passed
+           fail port_skew/func/SS/clk: 0.058565 ns (at most 0.04715), u_nbr_in/beat_valid_q$_SDFF_PN0_/CLK at 0.5067, mean 0.4482; 7 of 869 port registers over
+           fail slew/func/TT: 71.539 ps (at most 60), u_core_reset/domain_q$_DFF_P__clone212/CLK; 2 of 11093 pins over
+           fail port_skew/func/TT/clk: 0.061735 ns (at most 0.04715), ...; 7 of 869 port registers over
+           fail port_skew/func/FF/clk: 0.063 ns (at most 0.04715), ...; 7 of 869 port registers over
+           fail slew/shift/TT: 71.539 ps (at most 60), u_core_reset/domain_q$_DFF_P__clone212/CLK; 2 of 11093 pins over
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.343 % (at most 2.2), 16.4 mV at clkbuf_5_17_0_clk_regs (322.056, 25.92)
+   SIGNOFF FAIL boldo_sce (not signed off): 28 passed; failed: ir, clocks, electrical; not applicable: frozen, antenna, faults
+
+Its figures: setup +8.8 ps and hold +2.2 ps (worst over modes and
+corners), 61,264 timed endpoints, 188.2 mW, 849,831 um of wire, 8,776.1
+um2 of cells, static drop 1.37% on VDD and 2.34% on VSS. Slack, drc (1,402
+s), lvs, routing, macros, gatesim, power, bench, equiv, crossings and the
+rest passed. signoff-19's design had 1.88% on VSS and passed the clock
+checks; why this layout's VSS drop peaks at that clock buffer, and which
+seven port registers are late, was not looked into in this run.
+
+The slow pin is the fix step's half-way buffer of ``u_regs/net10172``
+(above). The slow-pin reroute stage (commit 727594b) was added for it; its
+first run took all three nets with cell pins over 305 ps, and
+``u_regs/net10150``, which ran 229 um on M6 and M7 for 172 um between its
+pins, came out of its new guide at 533 ps, with setup at SS from +8.2 to
+-42.9 ps; the stage stopped on three pins over 320 ps. Since 6041dc9 it
+takes only nets routed more than 1.5 times their pins' half-perimeter plus
+10 um: of those three, ``u_regs/net10172`` (282 um for 74 um).

@@ -105,3 +105,5 @@ signoff-21,2026-12-25,6727ef2,boldo_sce,closing ECO,-57.8,,,0,5,,,"make signoff 
 signoff-21,2026-12-25,6727ef2,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff at bb3a1d6 and again at 6727ef2 on signoff-20's build: tile unchanged, SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-11.rst)"
 signoff-22,2026-12-25,08ec728,boldo_sce,closing ECO,8.2,0.0,4.0,0,0,8897.2,49e3f4935802f2ae,"make top-close at 9686b00 on signoff-21's ECO database: functional step attempt 1 stopped on DRT-1231, attempt 2's route stopped at 25 iterations with 9 violations at u_tile_3's north-east corner and wrote its routed database; attempts 3 and 4 (5c8c877, b66fdf8) were trials of the resumed route, the fourth stopped on its -1035 ps timing; attempts 3 on run by hand at 08ec728 on attempt 2's database: 134 nets on new guides, 0 violations; fix, trim and shift steps 0 violations each; figures are the finishing report's on extracted wires (setup SS, hold FF); content stamp written by hand (runs/boldo_sce-signoff-12.rst)"
 signoff-22,2026-12-25,52fe000,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff on signoff-21's build, twice: tile unchanged, SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-12.rst)"
+signoff-22,2026-12-25,52fe000,boldo_sce,sign-off,8.8,,2.2,0,0,8776.1,57cb71a52accf3fc,"make signoff on 7_2_close 49e3f493 (finishing: +8.2 ps setup SS, +4.0 ps hold FF): SIGNOFF FAIL, 28 passed; electrical (u_regs/close_fix_buffer317492/A 545 ps slew, every mode and corner), clocks (7 of 869 port registers up to 63 ps from the mean, 47.15 allowed; 2 register clock pins at 71.5 ps at TT, 60 allowed), ir (VSS 2.343%, 2.2 allowed); own checks passed but flat timing (-101.7 ps setup SS into u_tile_0 act_q) (runs/boldo_sce-signoff-12.rst)"
+signoff-22,2026-12-25,6041dc9,boldo_sce,slow-pin reroute,8.2,,4.0,0,0,,7830f00136b135bf,"make top-slew on 7_2_close 49e3f493: 1 net (u_regs/net10172, 282 um for 74 um) routed again on a new guide, 0 violations, 0 cell pins over 320 ps at SS; a first run at 727594b took 3 nets and stopped at -42.9 ps setup and 3 pins over 320 ps (runs/boldo_sce-signoff-12.rst)"

@@ -15,20 +15,27 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 **Status: the current design is not signed off.** The register port's
 crossing data lost its reset (commit 54a4b96, see the specification's RTL
 freeze section), which changes the top from synthesis on; the tile is
-unchanged. `make signoff` of the new design from an empty build folder
-(signoff-20, runs/boldo_sce-signoff-10.rst) gave SIGNOFF PASS for
-`boldo_tile` (28 checks, and again in signoff-21), and built the top
-through detailed routing with no overflow and no violation. Its timing ECO
-left one routing violation beside map buffer 0 in every attempt; the ECO
-now routes such a net again in a resumed attempt, with the memory's last
-track blocked (commit 6727ef2), which gave the ECO database with no
-violation (signoff-21, runs/boldo_sce-signoff-11.rst). The closing stage's
-first round then stopped once on a pin without access, and its second
-attempt's route still had 5 violations in its 52nd iteration when the run
-had to be stopped, so the top has no final database and no sign-off result
-yet. A rerun's report of its fifteenth iteration puts all 12 violations it
-then had at `u_tile_3`'s north edge, 1.08 um from its north-east corner,
-where the tile's blockage ends.
+unchanged and gives SIGNOFF PASS (28 checks; signoff-20, and again in
+signoff-21 and signoff-22). The top was built from an empty build folder
+through detailed routing (signoff-20, runs/boldo_sce-signoff-10.rst), its
+timing ECO (signoff-21, runs/boldo_sce-signoff-11.rst) and its closing
+stage (signoff-22, runs/boldo_sce-signoff-12.rst). Both stages now resume
+from the routed database when their routers leave violations: the ECO with
+a memory's last track blocked, the closing stage with the nets beside the
+violations on new guides, which cleared the 9 violations that stood at
+`u_tile_3`'s north-east corner, where a global routing cell lies two
+thirds inside the tile's blockage. The top's sign-off of signoff-22 gave
+SIGNOFF FAIL: setup +8.8 ps and hold +2.2 ps passed, as did drc, lvs and
+the function checks, but one buffer input had 545 ps of slew against 320
+(electrical), seven of the 869 port registers were up to 63 ps from the
+mean clock arrival against 47.15 ps and two register clock pins had 71.5
+ps of slew against 60 ps at TT (clocks), and the static drop on VSS was
+2.34% against 2.2% (ir). The own checks on those final netlists passed but
+for flat timing, which read -101.7 ps setup at SS into `u_tile_0`, through
+tile inputs whose nets the route stage ran about twice as long as their
+pins' spread. A slow-pin reroute stage (commit 6041dc9) has since routed
+the buffer's input net again to 0 cell pins over 320 ps (7_3_slew
+7830f001); the top has not been signed off on it.
 
 The design before that change, at commit 8538b50, gave SIGNOFF PASS for
 both levels (signoff-19, runs/boldo_sce-signoff-9.rst), with every own
@@ -40,22 +47,29 @@ registers within 31.2 ps of their mean clock arrival against 47.15 ps,
 clock pin slew at most 52.2 ps at TT, static IR drop 1.88% on VSS against
 2.2%. They are not figures of the current design.
 
-What is not met: the top of the current design has not been through its
-closing stage, finishing and sign-off; nothing is tagged. The closing stage
-stops on any violation that its route leaves and has no resumed attempt
-like the ECO's. Listed weaknesses: signoff-21's ECO database was made by
-the ECO's resumed attempt run by hand from make's recipe, with the figures
-of its report written by hand, and a rebuild by make has not been seen to
-give the same database; the closing stage's functional step gave two databases from the same
-input and scripts in signoff-18 and signoff-19 (76330cfe, 63c1618b), with
-equal figures, cause unknown; the global route stage hands its route on
-unrepaired (runs/boldo_sce-groute-7.rst); after a core reset the core
-answers a request that straddled it with 0 and can send a short stale
-answer pulse while the register-port side releases, which the bench saw
-end 1.2 ns before the next `reg_clk` sample (about 0.2 ns with a late
-synchronizer resolution, estimated, not simulated); sign-off's mutant 16
-(weight buffer 0's write enable stuck at 1) survives and changes no port,
-as argued in the commit that added the counter tests (8d0aff4).
+What is not met: the top of the current design fails sign-off on clock
+port skew, clock pin slew and VSS drop, and flat timing across both levels
+fails; nothing is tagged. Listed weaknesses: signoff-21's ECO database was
+made by the ECO's resumed attempt run by hand from make's recipe, with the
+figures of its report written by hand; signoff-22's closing stage ran its
+functional step's attempts from the third on by hand from make's recipe at
+08ec728, on the second attempt's routed database, after two attempts under
+earlier forms of the resumed route, and its content stamp and its
+database's date were set by hand; a rebuild by make has not been seen to
+give either database; the closing stage's incremental global route can
+guide the nets it changes far round on M2 and M3, and the route stage left
+spine nets to the tiles up to 8.7 times as long as their pins' spread
+(runs/boldo_sce-signoff-12.rst); the closing stage's functional step gave
+two databases from the same input and scripts in signoff-18 and signoff-19
+(76330cfe, 63c1618b), with equal figures, cause unknown; the global route
+stage hands its route on unrepaired (runs/boldo_sce-groute-7.rst); after a
+core reset the core answers a request that straddled it with 0 and can
+send a short stale answer pulse while the register-port side releases,
+which the bench saw end 1.2 ns before the next `reg_clk` sample (about 0.2
+ns with a late synchronizer resolution, estimated, not simulated);
+sign-off's mutant 16 (weight buffer 0's write enable stuck at 1) survives
+and changes no port, as argued in the commit that added the counter tests
+(8d0aff4).
 
 ## Targets and results
 
@@ -116,7 +130,7 @@ Other targets:
 | `make tile-place`, `make top-place` | the flow stages up to placement, each stage's database under build/ |
 | `make tile-final`, `make tile-views` | the tile's routed database and GDS, and its LEF and Liberty at the slow, typical and fast corners |
 | `make top-groute` | the top through global routing and its repair (7_0_groute.odb, with a congestion report and map), where an outline or placement is judged |
-| `make top-final`, `make top-views` | the same as for the tile, with the top's timing ECO and closing ECO stages ahead of finishing |
+| `make top-final`, `make top-views` | the same as for the tile, with the top's timing ECO, closing ECO and slow-pin reroute stages ahead of finishing |
 | `make handoff` (or `handoff-tile`, `handoff-top`) | GDS, LEF, Liberty, the netlist with and without physical cells, SPEF and the SDC of both modes in build/handoff/LEVEL/, with a manifest of SHA-256 sums and the commit |
 | `make handoff-readback`, `handoff-readback-cases` | each level's hand-off LEF and Liberty read back into OpenROAD and OpenSTA and timed, one corner a session; the same seen failing on bad copies |
 | `make signoff` | both levels rebuilt to GDS where needed, `signoff` on each, then our own checks on the final netlists, with one summary line a check |
