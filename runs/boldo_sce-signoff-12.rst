@@ -261,3 +261,24 @@ pins, came out of its new guide at 533 ps, with setup at SS from +8.2 to
 -42.9 ps; the stage stopped on three pins over 320 ps. Since 6041dc9 it
 takes only nets routed more than 1.5 times their pins' half-perimeter plus
 10 um: of those three, ``u_regs/net10172`` (282 um for 74 um).
+
+A trial with tile pins
+----------------------
+
+Not part of the flow: the slow-pin reroute stage's script, with the line
+that leaves tile and memory pins out taken away, run in a scratch folder
+on 7_3_slew 7830f001 and its extraction (14 threads). Of the 45 pins over
+305 ps at SS, 24 lay on 23 nets routed more than 1.5 times their pins'
+half-perimeter plus 10 um, all of them nets from the spine to tile inputs
+or from tile outputs (``net9149``, 385 um for 193 um; ``tile_wgt_param[74]``,
+321 um for 37 um). Their new guides routed to 0 violations in 13.8
+minutes, setup at SS went from +8.2 to +7.2 ps and hold at FF from +4.0 to
++3.6 ps, and the pins over 320 ps went from 39 to 22. Off the list:
+``u_tile_0/act_data[8]`` (1,143 ps before) and the tile 1 weight inputs.
+Still on it: eight of ``u_tile_0``'s rerouted activation inputs, lower
+(``act_data[27]`` from 887 to 423 ps), ``act_data[3]``, which had not been
+over 305 ps, at 359 ps, the long direct nets to tile scan inputs and from
+tile ``out_word`` outputs (up to 661 ps), and two spine register inputs,
+``u_spine/wing[0].tile[2].wgt_data_stage2_q[0]$_DFF_P_/D`` and
+``tile[0]``'s, that had not been over 305 ps came out at 342 ps. The flat
+timing check was not run on the trial.
