@@ -452,8 +452,9 @@ Open items
   47.15 ps), on two register clock pins at 71.5 ps of slew at TT (against
   60), and on a static drop of 2.34% on VSS (against 2.2%); flat timing
   across both levels read -101.7 ps setup at SS into ``u_tile_0``. The
-  slow-pin reroute stage has since routed the buffer's input net again, and
-  the top has not been signed off on that database. The tile is unchanged
+  slow-pin reroute stage then routed the buffer's input net again, and the
+  sign-off of that layout passed electrical and failed on the same clock
+  checks and VSS drop. The tile is unchanged
   and gives SIGNOFF PASS. The design before that change gave SIGNOFF PASS
   for both levels in run signoff-19 (commit 8538b50), and the figures in
   these notes that name a run are of that design or earlier.

@@ -282,3 +282,26 @@ tile ``out_word`` outputs (up to 661 ps), and two spine register inputs,
 ``u_spine/wing[0].tile[2].wgt_data_stage2_q[0]$_DFF_P_/D`` and
 ``tile[0]``'s, that had not been over 305 ps came out at 342 ps. The flat
 timing check was not run on the trial.
+
+Sign-off after the slow-pin reroute
+-----------------------------------
+
+``make signoff THREADS=14`` at 2c8e627, from 14:37, on 7_3_slew 7830f001
+(finishing again: final.odb 5b155f15). The tile gave SIGNOFF PASS (28
+checks). The top:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  clocks       11 of 16 items passed
+           (the same port skew and clock pin slew items as above)
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.343 % (at most 2.2), 16.4 mV at clkbuf_5_17_0_clk_regs (322.056, 25.92)
+   PASS  drc          3 of 3 items passed, 1449 s
+   SIGNOFF FAIL boldo_sce (not signed off): 29 passed; failed: ir, clocks; not applicable: frozen, antenna, faults
+
+Figures: setup +8.8 ps, hold +2.2 ps, 188.2 mW, 849,630 um of wire,
+8,776.1 um2 of cells.
+
+CI (``.ci/run`` in a fresh clone of 2c8e627, empty HOME) passed in 13.9
+minutes, beside this sign-off run.

@@ -107,3 +107,4 @@ signoff-22,2026-12-25,08ec728,boldo_sce,closing ECO,8.2,0.0,4.0,0,0,8897.2,49e3f
 signoff-22,2026-12-25,52fe000,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff on signoff-21's build, twice: tile unchanged, SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-12.rst)"
 signoff-22,2026-12-25,52fe000,boldo_sce,sign-off,8.8,,2.2,0,0,8776.1,57cb71a52accf3fc,"make signoff on 7_2_close 49e3f493 (finishing: +8.2 ps setup SS, +4.0 ps hold FF): SIGNOFF FAIL, 28 passed; electrical (u_regs/close_fix_buffer317492/A 545 ps slew, every mode and corner), clocks (7 of 869 port registers up to 63 ps from the mean, 47.15 allowed; 2 register clock pins at 71.5 ps at TT, 60 allowed), ir (VSS 2.343%, 2.2 allowed); own checks passed but flat timing (-101.7 ps setup SS into u_tile_0 act_q) (runs/boldo_sce-signoff-12.rst)"
 signoff-22,2026-12-25,6041dc9,boldo_sce,slow-pin reroute,8.2,,4.0,0,0,,7830f00136b135bf,"make top-slew on 7_2_close 49e3f493: 1 net (u_regs/net10172, 282 um for 74 um) routed again on a new guide, 0 violations, 0 cell pins over 320 ps at SS; a first run at 727594b took 3 nets and stopped at -42.9 ps setup and 3 pins over 320 ps (runs/boldo_sce-signoff-12.rst)"
+signoff-22,2026-12-25,2c8e627,boldo_sce,sign-off,8.8,,2.2,0,0,8776.1,5b155f1585073cec,"make signoff on 7_3_slew 7830f001: SIGNOFF FAIL, 29 passed; electrical passes; clocks (7 of 869 port registers up to 63 ps from the mean; 2 register clock pins at 71.5 ps at TT) and ir (VSS 2.343%) fail; tile SIGNOFF PASS (runs/boldo_sce-signoff-12.rst)"

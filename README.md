@@ -33,9 +33,10 @@ ps of slew against 60 ps at TT (clocks), and the static drop on VSS was
 2.34% against 2.2% (ir). The own checks on those final netlists passed but
 for flat timing, which read -101.7 ps setup at SS into `u_tile_0`, through
 tile inputs whose nets the route stage ran about twice as long as their
-pins' spread. A slow-pin reroute stage (commit 6041dc9) has since routed
-the buffer's input net again to 0 cell pins over 320 ps (7_3_slew
-7830f001); the top has not been signed off on it.
+pins' spread. A slow-pin reroute stage (commit 6041dc9) then routed the
+buffer's input net again (7_3_slew 7830f001), and sign-off of that layout
+(run signoff-22, at 2c8e627) passed 29 checks, electrical among them, and
+failed on the same clock checks and VSS drop.
 
 The design before that change, at commit 8538b50, gave SIGNOFF PASS for
 both levels (signoff-19, runs/boldo_sce-signoff-9.rst), with every own
@@ -49,7 +50,7 @@ clock pin slew at most 52.2 ps at TT, static IR drop 1.88% on VSS against
 
 What is not met: the top of the current design fails sign-off on clock
 port skew, clock pin slew and VSS drop, and flat timing across both levels
-fails; nothing is tagged. Listed weaknesses: signoff-21's ECO database was
+failed on signoff-22's first final netlists; nothing is tagged. Listed weaknesses: signoff-21's ECO database was
 made by the ECO's resumed attempt run by hand from make's recipe, with the
 figures of its report written by hand; signoff-22's closing stage ran its
 functional step's attempts from the third on by hand from make's recipe at
