@@ -10,7 +10,7 @@ offsets, and returns 64 requantized output points. It is built as two levels:
 result collection. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![boldo_sce before the register port change, routed and closed in its 52% outline, 648.0 x 129.6 um (signoff-19)](runs/boldo_sce-final.png)
+![boldo_sce of the current design, routed, closed and finished in its 52% outline, 648.0 x 129.6 um, not signed off (signoff-22, final.odb 5b155f15)](runs/boldo_sce-final.png)
 
 **Status: the current design is not signed off.** The register port's
 crossing data lost its reset (commit 54a4b96, see the specification's RTL
