@@ -305,3 +305,28 @@ Figures: setup +8.8 ps, hold +2.2 ps, 188.2 mW, 849,630 um of wire,
 
 CI (``.ci/run`` in a fresh clone of 2c8e627, empty HOME) passed in 13.9
 minutes, beside this sign-off run.
+
+Own checks on that final: four-state, latency (8 cycles in all eight
+tiles), scan shift at both levels (2 and 17 chains), fanout (2,290 flops,
+at most 24 loads) and the SLVT share (tile 24.9%, top 9.9%) passed; flat
+timing failed again, -101.6 ps setup at SS at 8 endpoints (worst
+``u_tile_0/column[0].u_column/act_q[8]$_SDFF_PN0_/D``), hold +13.5 ps at
+SS and +3.3 ps at FF, as on the first final: the slow-pin stage leaves
+tile pins.
+
+What this run leaves open
+-------------------------
+
+The new design is not signed off. The tile passes. The top fails on:
+
+* clock port skew: seven port registers up to 63 ps from the mean against
+  47.15 ps (worst ``u_nbr_in/beat_valid_q``);
+* clock pin slew: two register clock pins at 71.5 ps at TT against 60
+  (``u_core_reset/domain_q$_DFF_P__clone212``);
+* VSS drop: 2.343% against 2.2%, peaking at ``clkbuf_5_17_0_clk_regs``.
+
+Flat timing also fails, through tile inputs on nets that the route stage
+left about twice their pins' spread. None of these was looked into beyond
+what is written above. The closing stage's database was made partly by
+hand, as written above, and a rebuild by make has not been seen to give
+it. The hand-off was not rebuilt.

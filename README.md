@@ -50,7 +50,8 @@ clock pin slew at most 52.2 ps at TT, static IR drop 1.88% on VSS against
 
 What is not met: the top of the current design fails sign-off on clock
 port skew, clock pin slew and VSS drop, and flat timing across both levels
-failed on signoff-22's first final netlists; nothing is tagged. Listed weaknesses: signoff-21's ECO database was
+fails (-101.6 ps setup at SS into `u_tile_0`); the other own checks pass on
+its final netlists; nothing is tagged. Listed weaknesses: signoff-21's ECO database was
 made by the ECO's resumed attempt run by hand from make's recipe, with the
 figures of its report written by hand; signoff-22's closing stage ran its
 functional step's attempts from the third on by hand from make's recipe at
