@@ -122,8 +122,9 @@ and scan targets. A trial of commit 188cc4c in a fresh clone, with an empty
 HOME, passed in 21.4 minutes at 8 threads, with the top's clock tree and
 placement stages of a `make signoff` running beside it; commit d1aa907, on
 a faster machine, passed in 12.5 minutes beside the top's placement and
-clock tree stages of signoff-20, and commit 2c20fa8 in 10.5 minutes beside
-the closing stage's route of signoff-21.
+clock tree stages of signoff-20, commit 2c20fa8 in 10.5 minutes beside
+the closing stage's route of signoff-21, and commit 2c8e627 in 13.9
+minutes beside the top's sign-off run of signoff-22.
 
 Other targets:
 
