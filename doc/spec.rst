@@ -734,8 +734,20 @@ other side may have sampled that level already and takes the data two of its
 own cycles later, so the data must not change under a reset. After a core
 reset the next answer is written at least 11 core cycles (10.4 ns) after E4,
 the earliest the reset can end plus the copy and answer cycles, which is more
-than two ``reg_clk`` cycles (8.0 ns). The registers live in the core
-domain. The handshake phases, the register map and the outcome of accesses that
+than two ``reg_clk`` cycles (8.0 ns).
+
+A core reset drops the answer level early, so the ``reg_clk`` side can leave
+its release phase while the core, out of reset, still sees the request level
+high and answers it once more, with 0. That answer can reach the ``reg_clk``
+side after the next request has been raised. The ``reg_clk`` side therefore
+takes an answer only once it has seen the answer level low since it raised
+the request. With 943 ps on each crossing and a late synchronizer resolution,
+a late answer has ended at the ``reg_clk`` side within about 5.7 ns of the
+release. The next request's first answer sample comes three ``reg_clk``
+cycles (12 ns) after the release at the earliest, so a late answer can be
+seen only there, while the answer level has not yet been seen low, and it is
+passed over.
+The registers live in the core domain. The handshake phases, the register map and the outcome of accesses that
 meet other events are given in the interface specification.
 
 
@@ -1262,6 +1274,14 @@ Changes since the freeze:
        sampled its level, could still take it. The register-port check
        (scripts/reg_port_check.sh) fails on the earlier RTL with the answer
        data changed under the load.
+   * - The ``reg_clk`` side takes an answer only after it has seen the
+       answer level low since it raised the request (``answer_low_seen_q``,
+       ``boldo_reg_port``)
+     - After a core reset the core could answer an acknowledged request a
+       second time, and with the crossings delayed within the SDC's bound
+       that late answer was taken by the next request. The register-port
+       check fails on the earlier RTL with a read acknowledged ahead of its
+       own answer.
 
 Targets
 =======

@@ -6,6 +6,11 @@
 // The held request and the answer data have no reset. A reset drops a level
 // that the other side may already have sampled, and that side still takes the
 // data up to two of its own edges later, so the data must not change then.
+// A core reset can end the answer early: the reg_clk side then leaves
+// PORT_RELEASE on the low level that the reset made, while the core, out of
+// reset, may still answer the request level it saw high. So PORT_WAIT takes
+// an answer only once it has seen the answer level low since the request rose;
+// a late answer to the earlier request is seen high first and passed over.
 module boldo_reg_port (
   // reg_clk side
   input  logic        reg_clk,
@@ -41,6 +46,7 @@ module boldo_reg_port (
   logic [7:0]  hold_addr_q;
   logic [31:0] hold_wdata_q;
   logic        answer_sync;
+  logic        answer_low_seen_q;
 
   logic        answer_level_q;
   logic        armed_q;
@@ -56,6 +62,7 @@ module boldo_reg_port (
     if (!reg_domain_rst_n) begin
       port_state_q <= PORT_IDLE;
       request_level_q <= 1'b0;
+      answer_low_seen_q <= 1'b0;
       reg_rdata <= '0;
     end else begin
       case (port_state_q)
@@ -65,11 +72,14 @@ module boldo_reg_port (
             hold_addr_q <= reg_addr;
             hold_wdata_q <= reg_wdata;
             request_level_q <= 1'b1;
+            answer_low_seen_q <= 1'b0;
             port_state_q <= PORT_WAIT;
           end
         end
         PORT_WAIT: begin
-          if (answer_sync) begin
+          if (!answer_sync) begin
+            answer_low_seen_q <= 1'b1;
+          end else if (answer_low_seen_q) begin
             reg_rdata <= answer_data_q;
             port_state_q <= PORT_DONE;
           end
@@ -93,7 +103,7 @@ module boldo_reg_port (
   always_ff @(posedge reg_clk) begin
     if (!reg_port_rst_n) begin
       reg_ack <= 1'b0;
-    end else if (port_state_q == PORT_WAIT && answer_sync) begin
+    end else if (port_state_q == PORT_WAIT && answer_sync && answer_low_seen_q) begin
       reg_ack <= 1'b1;
     end else if (port_state_q == PORT_RELEASE && !answer_sync) begin
       reg_ack <= 1'b0;

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
 cases=tests/cases/reg_port
-work=build/reg_port/cases
+work=${REG_PORT_WORK:-build/reg_port}/cases
 failed=0
 
 # expect NAME REASON, on rtl/ with NAME.patch applied, or on rtl/ itself without a patch
@@ -41,6 +41,7 @@ expect unchanged PASS
 # Faults
 expect answer_data_reset '^REG-PORT FAIL: answer data changed under the load'
 expect held_request_reset '^REG-PORT FAIL: held request changed under the copy'
+expect late_answer_taken '^REG-PORT FAIL: read acknowledged ahead of its own answer'
 
 if ((failed)); then
   echo "register-port cases: $failed did not end as expected"

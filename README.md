@@ -64,12 +64,7 @@ spine nets to the tiles up to 8.7 times as long as their pins' spread
 (runs/boldo_sce-signoff-12.rst); the closing stage's functional step gave
 two databases from the same input and scripts in signoff-18 and signoff-19
 (76330cfe, 63c1618b), with equal figures, cause unknown; the global route
-stage hands its route on unrepaired (runs/boldo_sce-groute-7.rst); after a
-core reset the core answers a request that straddled it with 0 and can
-send a short stale answer pulse while the register-port side releases,
-which the bench saw end 1.2 ns before the next `reg_clk` sample (about 0.2
-ns with a late synchronizer resolution, estimated, not simulated);
-sign-off's mutant 16 (weight buffer 0's write enable stuck at 1) survives
+stage hands its route on unrepaired (runs/boldo_sce-groute-7.rst); sign-off's mutant 16 (weight buffer 0's write enable stuck at 1) survives
 and changes no port, as argued in the commit that added the counter tests
 (8d0aff4).
 
@@ -93,7 +88,7 @@ and changes no port, as argued in the commit that added the counter tests
 | scan shift through every chain | own check | both chains of the tile and all 17 of the top shift cleanly on the final netlists | scripts/scan_shift.sh, signoff-19, 8538b50 |
 | flat timing across both levels | own check | passes: hold +3.5 ps at FF, setup +12.9 ps at SS, both modes | scripts/flat_timing.sh, signoff-19, 8538b50 |
 | no output unknown after reset, as the specification's reset table gives | own check | passes on the RTL and on the final netlists | scripts/four_state.sh, signoff-19, 8538b50 |
-| register port's crossing data unchanged from the other side's first sample of its level to its use, under resets of either domain | own check | passes on the RTL: 8,000 swept resets, 1,598 answer loads and 194 request copies with a reset edge between sample and use | scripts/reg_port_check.sh |
+| register port's crossing data unchanged from the other side's first sample of its level to its use, under resets of either domain; each read acknowledged on its own answer after a core reset, with 0, 650 and 943 ps on the crossings | own check | passes on the RTL: 8,000 swept resets, 1,598 answer loads and 194 request copies with a reset edge between sample and use; 21,216 late-answer steps, 3,715 of them with a late answer still high when its acknowledge fell | scripts/reg_port_check.sh |
 
 Figures that rest on the fakeram Liberty views, which are typical-only, are
 estimates.
