@@ -32,6 +32,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports nbr_ready]
 set_load 10 [get_ports {ld_ready res_valid res_data[*] reg_ack reg_rdata[*] scan_out[*]}]
 
+# Slew at every pin, the tiles' and memories' inputs included. The tile's
+# timing view gives its inputs fixed setup and hold, found with BUFx4
+# drivers, so a slow edge at a tile pin delays its first cell unseen. The
+# kit's own cell limit applies to the macro pins too.
+set_max_transition 320 [current_design]
+
 # Budgets count from the mean clock arrival at each domain's registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -27,6 +27,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew at every pin, the tiles' and memories' inputs included. The tile's
+# timing view gives its inputs fixed setup and hold, found with BUFx4
+# drivers, so a slow edge at a tile pin delays its first cell unseen. The
+# kit's own cell limit applies to the macro pins too.
+set_max_transition 320 [current_design]
+
 # Every port is a tester channel on the clock of its domain
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
