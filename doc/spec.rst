@@ -776,9 +776,10 @@ and carry a bound of one core cycle (943 ps), with no hold check.
 The ``clk`` trunk runs along the spine band to both wings. Each tile's clock pin
 is fed ahead of the nearby top registers by the tile's own insertion delay, as
 its timing view states. The SRAM clocks hang on the register tree. Port budgets
-count from the mean clock arrival at the port registers, so the trunk's delay
-cancels, but the registers of each port interface must sit on one balanced
-branch near their pins, within the clock check's window of the mean.
+count from the mean clock arrival over all of the clock's registers, so the
+trunk's delay cancels, but the registers of each port interface must sit on one
+balanced branch near their pins, within the clock check's window of that mean.
+The closing stage measures them against the same mean.
 
 
 Scan and clock gating
@@ -1065,7 +1066,8 @@ The top is synthesized by ORFS and then built by our own OpenROAD stages
        alone, a delay cell beside each load pin short of hold, the next size
        for a driver whose loads miss slew, late port registers given a copy
        of their leaf's buffer at their centre (or a larger leaf buffer),
-       slow clock leaves split by a copy of their buffer, hold cells taken
+       slow clock leaves split by a copy of their buffer (taken out again
+       where legalization puts it more than 20 um away), hold cells taken
        off input port trunks where setup misses through them; only the
        changed nets routed again and every net extracted, a second round
        only where sign-off's limits are still missed. A fix step then moves
@@ -1080,10 +1082,11 @@ The top is synthesized by ORFS and then built by our own OpenROAD stages
        shift mode's hold
    * - slow-pin reroute
      - 7_3_slew
-     - the nets into cell pins over 305 ps of slew at SS that are routed
-       more than 1.5 times their pins' half-perimeter plus 10 um lose their
-       wires, get guides from a global route and are routed again; the
-       stage stops if a cell pin is over 320 ps once extracted
+     - the nets into input pins (of cells, tiles and memories) over 305 ps
+       of slew at SS that are routed more than 1.5 times their pins'
+       half-perimeter plus 10 um lose their wires, get guides from a global
+       route and are routed again; the stage stops if a pin is over 320 ps
+       once extracted
    * - finishing, views
      - final, views
      - fill, GDS with the tile's layout, netlist, SPEF, LEF and Liberty
@@ -1241,6 +1244,16 @@ the top's timing checks the sum (about 3.8 ns of the 10 ns period), and
 the budget only bounds the tile's side. In ``func`` the top's side of
 ``scan_en`` and ``scan_in`` exceeds the cycle, which is open (section Scan and
 clock gating).
+
+The tile's timing view gives each input a fixed setup and hold, found with the
+tile's inputs driven by BUFx4 cells, so it stays true only while the edges that
+the top delivers at the tile pins are about as sharp as a cell's. The top's SDC
+therefore holds every pin of the design to the kit's 320 ps of slew, the tile
+and memory inputs included, and the repairs before and after routing keep them
+there. Flat timing across both levels checks what the view leaves out. In
+signoff-22, before that limit, 39 tile inputs read over 320 ps at SS, and flat
+timing missed by 101.6 ps behind one of 1,143 ps while the top's own timing
+met.
 
 
 RTL freeze

@@ -165,9 +165,9 @@ proc micron {value} {
 }
 
 # Data pins over a slew limit at one corner, from the check report with the
-# limit tightened for the session: {pin limit slew}. The SDC sets no limit of
-# its own, so the kit's 320 ps is put back after. A line of the report that
-# is not understood stops the stage.
+# limit tightened for the session: {pin limit slew}. The SDC's own limit of
+# 320 ps is put back after. A line of the report that is not understood
+# stops the stage.
 proc slew_violators {corner limit} {
   set_max_transition $limit [current_design]
   with_output_to_variable text "report_check_types -max_slew -violators -scenes $corner -digits 1"
@@ -255,7 +255,42 @@ proc legalize_changes {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  undo_far_splits
   check_placement -verbose
+}
+
+# A split leaf's copy that legalization put far from the sinks it took
+# gives them a long clock wire. In signoff-22 the fix step's
+# clkbuf_leaf_252_clk_regs_split found no site in the 4 um channel beside
+# weight buffer 1 and went 76 um east, and its five sinks saw 71.5 ps of
+# clock slew at typical against sign-off's 60, where the whole leaf had
+# read 56.2 ps. A copy more than 20 um from where it was put is taken out
+# again, and its sinks go back to the leaf.
+set split_copies {}
+proc undo_far_splits {} {
+  global block split_copies
+  foreach {name entry} $split_copies {
+    lassign $entry leaf_name x y
+    set copy [$block findInst $name]
+    if {$copy eq "NULL"} continue
+    lassign [$copy getLocation] copy_x copy_y
+    set moved [micron [expr {abs($copy_x - $x) + abs($copy_y - $y)}]]
+    if {$moved <= 20.0} continue
+    set leaf [$block findNet $leaf_name]
+    set copy_net [[$copy findITerm Y] getNet]
+    set sinks 0
+    foreach iterm [$copy_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $leaf
+      incr sinks
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+    puts [format "close: %s legalized %.1f um from its place, taken out, %d sinks back on %s" \
+      $name $moved $sinks $leaf_name]
+  }
+  set split_copies {}
 }
 
 proc changed_nets {} {
@@ -334,6 +369,26 @@ proc clock_arrivals {pin} {
   return $found
 }
 
+# Port registers' clock arrivals, and the mean arrival at each corner that
+# the port budgets count from. That mean is taken over every register of
+# clk, not over the port registers alone: in signoff-22 the port registers'
+# own mean at SS was 9.4 ps later, so seven registers that the stage saw 51
+# ps late read 58.6 ps late at sign-off, against 47.15.
+proc port_register_arrivals {} {
+  set arrivals {}
+  foreach pin [port_register_clocks] {
+    set times [clock_arrivals $pin]
+    if {[dict size $times]} {
+      dict set arrivals $pin $times
+    }
+  }
+  set means {}
+  foreach corner $::corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  return [list $arrivals $means]
+}
+
 # Manhattan distance in um from a point to the nearest pin of a net, other
 # than one pin left out
 set move_reach 30.0
@@ -376,21 +431,7 @@ proc next_size {master} {
 proc move_late_port_registers {} {
   global block port_target
   sta::worst_slack_cmd max
-  set pins [port_register_clocks]
-  set arrivals {}
-  set sums {}
-  foreach pin $pins {
-    set times [clock_arrivals $pin]
-    if {![dict size $times]} continue
-    dict set arrivals $pin $times
-    dict for {corner time} $times {
-      dict lappend sums $corner $time
-    }
-  }
-  set means {}
-  dict for {corner times} $sums {
-    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
+  lassign [port_register_arrivals] arrivals means
   set lines [list [format "port registers: %d on clk, mean %s" [dict size $arrivals] \
     [join [lmap {corner mean} $means {format "%s %.1f ps" $corner $mean}] ", "]]]
   set late_by_leaf {}
@@ -613,6 +654,9 @@ proc split_slow_leaves {} {
         set fed [format ", fed by %d buffers over %.1f um" $stages $distance]
       }
     }
+    if {$fed eq ""} {
+      lappend ::split_copies [$copy getName] [list $name $copy_x $copy_y]
+    }
     lappend lines [format "  %s %.1f ps, %d of %d sinks to %s%s" $name $worst [llength $far] [llength $sinks] [$copy getName] $fed]
   }
   global_connect
@@ -712,10 +756,6 @@ proc repair_data_slew_full {} {
     if {[$pin is_top_level_port]} continue
     set iterm [db_pin $pin]
     if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-    # Pins of the tiles and memories are left to the earlier rounds:
-    # sign-off flagged none of them in signoff-14, though the tile inputs
-    # that the spine drives over long routes read up to 868 ps here
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
     dict lappend by_net [[$iterm getNet] getName] [list $pin $slew]
     dict set net_of [[$iterm getNet] getName] [$iterm getNet]
   }
@@ -802,20 +842,7 @@ proc near_leaf_port_registers {{min_distance 50.0}} {
   foreach pin [all_registers -clock_pins] {
     dict set clock_pins [db_pin $pin] $pin
   }
-  set arrivals {}
-  set sums {}
-  foreach pin [port_register_clocks] {
-    set times [clock_arrivals $pin]
-    if {![dict size $times]} continue
-    dict set arrivals $pin $times
-    dict for {corner time} $times {
-      dict lappend sums $corner $time
-    }
-  }
-  set means {}
-  dict for {corner times} $sums {
-    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
+  lassign [port_register_arrivals] arrivals means
   proc offset {times means} {
     set worst 0.0
     dict for {corner time} $times {
@@ -937,20 +964,7 @@ set feed_buffer BUFx12f_ASAP7_75t_L
 proc feed_late_port_registers {} {
   global block port_target units feed_spacing feed_stage_ps
   sta::worst_slack_cmd max
-  set arrivals {}
-  set sums {}
-  foreach pin [port_register_clocks] {
-    set times [clock_arrivals $pin]
-    if {![dict size $times]} continue
-    dict set arrivals $pin $times
-    dict for {corner time} $times {
-      dict lappend sums $corner $time
-    }
-  }
-  set means {}
-  dict for {corner times} $sums {
-    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
+  lassign [port_register_arrivals] arrivals means
   # Late registers: {iterm x y offset source name}
   set late {}
   dict for {pin times} $arrivals {
@@ -1701,6 +1715,22 @@ set remaining {}
 lappend remaining "hold endpoints under $hold_target ps: [dict size [hold_endpoints $hold_target]]"
 lappend remaining "data pins over $slew_target ps at slow: [llength [slew_violators slow $slew_target]]"
 lappend remaining "clock pins over $clock_slew_target ps at typical: [llength [clock_slew_violators typical $clock_slew_target]]"
+lassign [port_register_arrivals] arrivals means
+set far_ports 0
+set farthest {0.0 none}
+dict for {pin times} $arrivals {
+  dict for {corner time} $times {
+    set offset [expr {abs($time - [dict get $means $corner])}]
+    if {$offset > [lindex $farthest 0]} {
+      set farthest [list $offset [get_full_name $pin]]
+    }
+  }
+  if {[tcl::mathfunc::max {*}[lmap {corner time} $times {expr {abs($time - [dict get $means $corner])}}]] > $port_target} {
+    incr far_ports
+  }
+}
+lappend remaining [format "port registers over %.1f ps from the mean: %d, farthest %.1f ps (%s)" \
+  $port_target $far_ports {*}$farthest]
 lappend remaining "capacitance violations: [sta::max_capacitance_violation_count]"
 lappend report_lines {*}$remaining
 lappend report_lines [format "cell area            %.1f um2" [cell_area]]

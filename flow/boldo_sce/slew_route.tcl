@@ -20,9 +20,10 @@
 # in the first run of this stage, u_regs/net10150 (309 ps, 170 um of M6 and
 # M7 on a direct route) went to 533 ps on its new guide, and setup at SS
 # from +8.2 to -42.9 ps (runs/boldo_sce-signoff-12.rst).
-# Pins of the tiles and memories are left, as the closing stage leaves
-# them. The stage stops if a route violation is left, or if a cell pin is
-# over the kit's 320 ps at SS once the routed wires are extracted.
+# The inputs of the tiles and memories count as cell pins, since the SDC
+# holds them to 320 ps as well. The stage stops if a route violation is
+# left, or if a pin is over 320 ps at SS once the routed wires are
+# extracted.
 define_corners slow fast
 foreach liberty $::env(BOLDO_LIBS) {
   read_liberty -corner slow $liberty
@@ -122,7 +123,6 @@ proc slow_cell_pins {limit} {
     set pin [sta::get_port_pin_error pin $name]
     if {[$pin is_top_level_port]} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
     lappend found [list $name $slew [$iterm getNet]]
   }
   return $found
