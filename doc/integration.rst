@@ -444,20 +444,19 @@ The beat formats and the pass order are in the specification. In short:
 Open items
 ==========
 
-* The current design is not signed off. Its register port changed after
-  signoff-19 (commit 54a4b96). Its top has been through the timing ECO
-  (run signoff-21) and the closing stage (run signoff-22), and its sign-off
-  of signoff-22 failed on one buffer input's slew (545 ps against 320), on
-  seven port registers up to 63 ps from the mean clock arrival (against
-  47.15 ps), on two register clock pins at 71.5 ps of slew at TT (against
-  60), and on a static drop of 2.34% on VSS (against 2.2%); flat timing
-  across both levels read -101.7 ps setup at SS into ``u_tile_0``. The
-  slow-pin reroute stage then routed the buffer's input net again, and the
-  sign-off of that layout passed electrical and failed on the same clock
-  checks and VSS drop. The tile is unchanged
-  and gives SIGNOFF PASS. The design before that change gave SIGNOFF PASS
-  for both levels in run signoff-19 (commit 8538b50), and the figures in
-  these notes that name a run are of that design or earlier.
+* The current design is not signed off. Its register port changed twice
+  after signoff-19 (commits 54a4b96 and 14a41fe), and its top is being
+  laid out again from synthesis (run signoff-23). The layout of the first
+  change alone failed the top's sign-off on port skew, clock pin slew and
+  the VSS drop, and flat timing across both levels missed into
+  ``u_tile_0``. The tile is unchanged and gives SIGNOFF PASS. The design
+  before those changes gave SIGNOFF PASS for both levels in run signoff-19
+  (commit 8538b50), and the figures in these notes that name a run are of
+  that design or earlier.
+* The top's SDC holds every pin to 320 ps of slew, the tile inputs
+  included, because the tile's timing view gives its inputs fixed setup
+  and hold. A chip-level flow that times the tile from its view must do
+  the same.
 * The hand-off was last built from the views of run close-6 (the databases
   of signoff-16), a design before the register port change. It must be
   built again from the current design's final databases.

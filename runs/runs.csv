@@ -108,3 +108,6 @@ signoff-22,2026-12-25,52fe000,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c61
 signoff-22,2026-12-25,52fe000,boldo_sce,sign-off,8.8,,2.2,0,0,8776.1,57cb71a52accf3fc,"make signoff on 7_2_close 49e3f493 (finishing: +8.2 ps setup SS, +4.0 ps hold FF): SIGNOFF FAIL, 28 passed; electrical (u_regs/close_fix_buffer317492/A 545 ps slew, every mode and corner), clocks (7 of 869 port registers up to 63 ps from the mean, 47.15 allowed; 2 register clock pins at 71.5 ps at TT, 60 allowed), ir (VSS 2.343%, 2.2 allowed); own checks passed but flat timing (-101.7 ps setup SS into u_tile_0 act_q) (runs/boldo_sce-signoff-12.rst)"
 signoff-22,2026-12-25,6041dc9,boldo_sce,slow-pin reroute,8.2,,4.0,0,0,,7830f00136b135bf,"make top-slew on 7_2_close 49e3f493: 1 net (u_regs/net10172, 282 um for 74 um) routed again on a new guide, 0 violations, 0 cell pins over 320 ps at SS; a first run at 727594b took 3 nets and stopped at -42.9 ps setup and 3 pins over 320 ps (runs/boldo_sce-signoff-12.rst)"
 signoff-22,2026-12-25,2c8e627,boldo_sce,sign-off,8.8,,2.2,0,0,8776.1,5b155f1585073cec,"make signoff on 7_3_slew 7830f001: SIGNOFF FAIL, 29 passed; electrical passes; clocks (7 of 869 port registers up to 63 ps from the mean; 2 register clock pins at 71.5 ps at TT) and ir (VSS 2.343%) fail; tile SIGNOFF PASS (runs/boldo_sce-signoff-12.rst)"
+signoff-23,2026-12-25,c7f6400,boldo_sce,detailed route,-51.6,-263.6,-12.4,0,0,8732.5,28229ccd04a9c19e,"make top-eco in /work/clean on a copy of signoff-22's build: register port's answer guard (14a41fe) and the SDC's 320 ps slew limit on every pin (9a15344), top from synthesis; placement +17.9 ps, clock tree -18.2 ps, groute 0 overflow after 50 extra iterations (-19.6 ps), route 25.3 min, 0 violations; figures on extracted wires (runs/boldo_sce-signoff-13.rst)"
+signoff-23,2026-12-25,c7f6400,boldo_sce,timing ECO,-12.7,-72.5,-13.1,0,0,8827.5,d8838fe79878dd42,"same make: shift step a329c1e2, functional step in one attempt, 3,416 nets routed again in 69.3 min on 14 threads from 1,503 violations to 0 at the 36th iteration (40 stood for about ten); figures on extracted wires (runs/boldo_sce-signoff-13.rst)"
+signoff-23,2026-12-25,c7f6400,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff in /work/clean on signoff-22's tile databases: tile unchanged, SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-13.rst)"

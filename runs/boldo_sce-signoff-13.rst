@@ -1,0 +1,120 @@
+signoff-23: the register port's answer guard, laid out from synthesis
+=====================================================================
+
+The register port's ``reg_clk`` side now takes an answer only after it has
+seen the answer level low since it raised the request (commit 14a41fe).
+After a core reset the core could answer an acknowledged read once more,
+with 0, and with delay on the crossings within the SDC's 943 ps that late
+answer was taken by the next request. The register-port check's new
+late-answer sweep fails on the earlier RTL and passes on the new one:
+
+.. code-block:: text
+
+   REG-PORT FAIL: read acknowledged ahead of its own answer: CONTROL read
+   raised at 3478788.000 ns, acknowledged at 3478794.000 ns with 00000000,
+   its answer at 3478793.842 ns reaches reg_clk at 3478794.492 ns
+   (crossings 650 ps, clk phase 210 ps, rst_n low 7544 ps from 6500 ps
+   after the first read)
+
+   REG-PORT PASS (8000 iterations, 16200 answer loads with 1598 across a
+   core reset, 18678 request copies with 194 across a port reset, 21216
+   late-answer steps with 3715 answers still high when their acknowledge
+   fell)
+
+On the earlier RTL 611 of 7,072 steps failed with 650 ps on each crossing
+and 3,104 with 943 ps. The bench's ten tests pass on the new RTL, and CI
+(``.ci/run`` in a fresh clone, empty HOME) passed in 12.5 minutes with the
+mutants (survivor 16 as before) and coverage.
+
+The top of the design with the earlier register-port change (signoff-20
+to signoff-22) had not been signed off, so this change is laid out with
+it in one new run from synthesis, not as an ECO. The tile is unchanged.
+
+What else changed before the run
+--------------------------------
+
+Three of signoff-22's misses came from the flow's own reading of the
+layout, and were mended first:
+
+* The top's SDC set no slew limit, so the tile and memory inputs had none.
+  The tile's timing view gives its inputs fixed setup and hold, found with
+  BUFx4 drivers, and in signoff-22 39 tile inputs were over 320 ps at SS;
+  flat timing missed by 101.6 ps behind a 1,143 ps edge while the top's own
+  timing met. Both SDCs now set 320 ps on the design (commit 9a15344).
+  OpenSTA refuses the limit on instances and pins (``STA-0100 unsupported
+  object type Instance``, and ``Pin``), so it is set on the design, where
+  the kit's cells already carry 320 ps.
+* The closing stage measured port registers against their own mean
+  arrival, 457.5 ps at SS on signoff-22's 7_3_slew, while sign-off counts
+  from the mean over all of ``clk``'s registers, 448.15 ps. The seven
+  registers on ``clknet_leaf_120_clk_regs`` read 51 ps late to the stage
+  and 58.6 ps to sign-off. The stage now takes the mean from
+  ``mean_clock_arrival`` (commit c7f6400), which gives sign-off's 448.15 ps
+  on that database.
+* In signoff-22 the fix step's split copy of a slow clock leaf went 76 um
+  from its sinks when legalized, and they read 71.5 ps of clock slew at TT
+  against 60. Such a copy is now taken out again. The fix step's slew
+  repair and the slow-pin reroute stage now take tile and memory pins too.
+
+Not changed: the VSS drop of signoff-22 (2.343% at
+``clkbuf_5_17_0_clk_regs``, 322.1, 25.9 um) sits at the west end of the
+5.3 um rows between feature banks 3 and 4. The M5 straps are 5.4 um apart,
+and the one west of those rows, at x 321.0 um, stops 0.35 um short of
+their rails, so the rails there are fed from their east end alone. A
+smaller power-grid halo round the memories did not lengthen the rails,
+which end with the rows (a trial of the grid stage on signoff-22's
+3_scan.odb). The rows would have to reach the strap, a floorplan change
+that this run does not make.
+
+The run
+-------
+
+A clean clone, /work/clean, with its build folder a link to
+/var/cache/build-s18, a copy of signoff-22's build folder, so the tile's
+databases and views stood as they were. ``make top-eco THREADS=14`` began
+at 17:17 at the RTL of 14a41fe. It was stopped in the clock tree step at
+17:30, when the SDC changed, and started again on the same RTL with the
+new SDC; its stages from synthesis on are those below. Each stage's
+database, by the first eight digits of its SHA-256, and its time in
+seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - seconds
+   * - 1_synth to 4_pdn
+     - 02ec1d2f, edd2a3ed, 8f894373, c833b55d
+     -
+   * - 5_place, 5_1_clone
+     - 9154e03b, 3dc94106
+     - 636, 119
+   * - 6_1_tree, 6_cts
+     - 4c21eaf7, a1daabad
+     - 278, 71
+   * - 7_0_groute, 7_route
+     - f0d73e1a, 28229ccd
+     - 2,773, 1,677
+   * - 7_1_eco_shift
+     - a329c1e2
+     - 196
+
+Placement met setup (+17.9 ps) at 52.5% utilization. After the clock
+tree and its repair the top read -18.2 ps setup at SS (96.2 ps total), all
+on the ``nbr_valid`` input's paths, against +9.5 ps in signoff-20. Global
+routing needed 50 extra iterations and 43 minutes, and ended with no
+overflow and 1,015,795 um of wire, at -19.6 ps (signoff-20: -61.9 ps). The
+detailed route took 25.3 minutes on 14 threads to 0 violations, and read
+-51.6 ps setup at SS and -12.4 ps hold at FF on extracted wires
+(signoff-20: -78.0 ps).
+
+The timing ECO's functional step ran in one attempt. It changed 3,464
+nets, and its route took the 3,416 without wires (2 named by the router)
+from 1,503 violations to 0 in 36 iterations and 69.3 minutes on 14
+threads; 40 violations stood for about ten iterations before they went.
+On the extracted wires it read -12.7 ps setup at SS (72.5 ps total) and
+-13.1 ps hold at FF, with 8,827.5 um2 of cells (7_1_eco d8838fe7, 4,403 s
+in all). ``make signoff THREADS=14`` then began at 20:21 on the same build:
+the tile's sign-off gave SIGNOFF PASS again (28 checks, +6.1 ps setup,
++6.4 ps hold), and the top went into the closing stage.

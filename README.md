@@ -10,35 +10,35 @@ offsets, and returns 64 requantized output points. It is built as two levels:
 result collection. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![boldo_sce of the current design, routed, closed and finished in its 52% outline, 648.0 x 129.6 um, not signed off (signoff-22, final.odb 5b155f15)](runs/boldo_sce-final.png)
+![boldo_sce of the current design after detailed routing, in its 52% outline, 648.0 x 129.6 um, before its ECO and closing stages, not signed off (signoff-23, 7_route 28229ccd)](runs/boldo_sce-route.png)
 
-**Status: the current design is not signed off.** The register port's
-crossing data lost its reset (commit 54a4b96, see the specification's RTL
-freeze section), which changes the top from synthesis on; the tile is
-unchanged and gives SIGNOFF PASS (28 checks; signoff-20, and again in
-signoff-21 and signoff-22). The top was built from an empty build folder
-through detailed routing (signoff-20, runs/boldo_sce-signoff-10.rst), its
-timing ECO (signoff-21, runs/boldo_sce-signoff-11.rst) and its closing
-stage (signoff-22, runs/boldo_sce-signoff-12.rst). Both stages now resume
-from the routed database when their routers leave violations: the ECO with
-a memory's last track blocked, the closing stage with the nets beside the
-violations on new guides, which cleared the 9 violations that stood at
-`u_tile_3`'s north-east corner, where a global routing cell lies two
-thirds inside the tile's blockage. The top's sign-off of signoff-22 gave
-SIGNOFF FAIL: setup +8.8 ps and hold +2.2 ps passed, as did drc, lvs and
-the function checks, but one buffer input had 545 ps of slew against 320
-(electrical), seven of the 869 port registers were up to 63 ps from the
-mean clock arrival against 47.15 ps and two register clock pins had 71.5
-ps of slew against 60 ps at TT (clocks), and the static drop on VSS was
-2.34% against 2.2% (ir). The own checks on those final netlists passed but
-for flat timing, which read -101.7 ps setup at SS into `u_tile_0`, through
-tile inputs whose nets the route stage ran about twice as long as their
-pins' spread. A slow-pin reroute stage (commit 6041dc9) then routed the
-buffer's input net again (7_3_slew 7830f001), and sign-off of that layout
-(run signoff-22, at 2c8e627) passed 29 checks, electrical among them, and
-failed on the same clock checks and VSS drop.
+**Status: the current design is not signed off.** Two register-port
+changes since signoff-19 change the top from synthesis on: the crossing
+data lost its reset (commit 54a4b96), and the `reg_clk` side takes an
+answer only after it has seen the answer level low since it raised the
+request (commit 14a41fe), see the specification's RTL freeze section. The
+tile is unchanged and gives SIGNOFF PASS (28 checks; signoff-20 to
+signoff-23). The layout of the first change alone (signoff-20 to
+signoff-22, runs/boldo_sce-signoff-10.rst to runs/boldo_sce-signoff-12.rst)
+was closed and finished but failed the top's sign-off on port skew (seven
+port registers up to 63 ps from the mean clock arrival against 47.15 ps),
+clock pin slew (71.5 ps at TT against 60) and the VSS drop (2.34% against
+2.2%), and flat timing missed by 101.6 ps into `u_tile_0`. Three of those
+misses came from the flow's own reading of the layout and were mended
+before the new run: the top's SDC now holds every pin, the tiles' inputs
+included, to 320 ps (commit 9a15344), and the closing stage measures port
+registers against the clock's mean over all its registers, as sign-off
+does, and takes out a split clock leaf copy that legalization puts far
+from its sinks (commit c7f6400). Both changes are laid out together in one
+new run from synthesis, signoff-23 (runs/boldo_sce-signoff-13.rst): its
+route ended with 0 violations and -51.6 ps setup at SS, its timing ECO with
+0 violations, -12.7 ps setup at SS and -13.1 ps hold at FF on extracted
+wires (7_1_eco d8838fe7), and its closing stage was still running when
+this was written. The top of the current design has no final database and
+no sign-off run. The VSS drop's cause (rails between feature banks 3 and
+4 fed from one end) is not changed.
 
-The design before that change, at commit 8538b50, gave SIGNOFF PASS for
+The design before those changes, at commit 8538b50, gave SIGNOFF PASS for
 both levels (signoff-19, runs/boldo_sce-signoff-9.rst), with every own
 check on the final netlists passing, on a build whose stages before the
 closing stage were made from an empty folder (signoff-18). Its figures
@@ -48,12 +48,12 @@ registers within 31.2 ps of their mean clock arrival against 47.15 ps,
 clock pin slew at most 52.2 ps at TT, static IR drop 1.88% on VSS against
 2.2%. They are not figures of the current design.
 
-What is not met: the top of the current design fails sign-off on clock
-port skew, clock pin slew and VSS drop, and flat timing across both levels
-fails (-101.6 ps setup at SS into `u_tile_0`); the other own checks pass on
-its final netlists; nothing is tagged. Listed weaknesses: signoff-21's ECO database was
+What is not met: the top of the current design is not yet closed,
+finished or signed off; its own checks have not run on its final
+netlists; nothing is tagged. Listed weaknesses: in the superseded layout
+of signoff-21 and signoff-22, the ECO database was
 made by the ECO's resumed attempt run by hand from make's recipe, with the
-figures of its report written by hand; signoff-22's closing stage ran its
+figures of its report written by hand, and the closing stage ran its
 functional step's attempts from the third on by hand from make's recipe at
 08ec728, on the second attempt's routed database, after two attempts under
 earlier forms of the resumed route, and its content stamp and its
