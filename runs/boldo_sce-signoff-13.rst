@@ -118,3 +118,52 @@ On the extracted wires it read -12.7 ps setup at SS (72.5 ps total) and
 in all). ``make signoff THREADS=14`` then began at 20:21 on the same build:
 the tile's sign-off gave SIGNOFF PASS again (28 checks, +6.1 ps setup,
 +6.4 ps hold), and the top went into the closing stage.
+
+The closing stage
+-----------------
+
+The functional step's round 1 began at 20:33 on 7_1_eco. Against the
+clock's mean over all its registers (480.0 ps at SS) it found one leaf
+with late port registers (``net12945``, 7 of 13 sinks up to 49.7 ps late,
+its BUFx16f left for the fix step's feed), split six slow clock leaves,
+took hold cells off seven input trunks, repaired 137 data nets over 305 ps
+at SS and set setup from -39.5 ps to +3.4 ps by sizing. No split copy was
+taken out. Its route has gone much more slowly than signoff-22's, which
+had 72 violations after its 5th iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 3
+     - 9
+     - 14
+     - 15
+     - 16
+     - 19
+   * - violations
+     - 8,426
+     - 746
+     - 587
+     - 316
+     - 3,726
+     - 1,098
+     - 746
+
+From the 15th iteration on each took 10 to 12 minutes. The step stops its
+route after 25 iterations and writes the routed database, its markers and
+a resume file, and make's next attempt routes the nets beside the markers
+again on new guides (runs/boldo_sce-signoff-12.rst). Where the violations
+lie is not known until that report is written. The closing stage,
+finishing, the views and the top's sign-off and own checks had not run
+when this record was written.
+
+What this run leaves open
+-------------------------
+
+* The top of the current design has no closed or final database, and no
+  sign-off run or own check has judged it.
+* The VSS drop's cause is not changed (above).
+* The route of the functional step's round 1 had not converged by its
+  19th iteration; its cause is not known.
