@@ -151,13 +151,35 @@ had 72 violations after its 5th iteration:
      - 1,098
      - 746
 
-From the 15th iteration on each took 10 to 12 minutes. The step stops its
-route after 25 iterations and writes the routed database, its markers and
-a resume file, and make's next attempt routes the nets beside the markers
-again on new guides (runs/boldo_sce-signoff-12.rst). Where the violations
-lie is not known until that report is written. The closing stage,
-finishing, the views and the top's sign-off and own checks had not run
-when this record was written.
+From the 15th iteration on each took 10 to 12 minutes. After the 24th
+the route stopped, as the stage now does, at 23:20 with 3,092 violations
+and wrote its routed database, its markers and a resume file:
+
+.. code-block:: text
+
+   close: round 1: 692 nets routed again (614 changed, 1 named by the
+   router), 1 detailed routes, 176.3 min on 14 threads, 3092 violations;
+   the routed database is written and the step runs again from it
+
+Read from the markers: all 3,092 lie within x 315.2 to 327.4 um and y
+104.3 to 127.0 um, the north end of the 24 um channel between the two
+neighbor-map buffers (x 312 to 336 um), where the north intake's
+``nbr_data`` pins come in. They are EOL keep-out (1,362), shorts (862),
+cut spacing (308), end-of-line spacing (266) and metal spacing (223), on
+M2 to M5 mostly, among the nets of the intake, the collector, the core
+reset's clones and the scan enable. The cells there cover 480 um2 of the
+616 um2 box (x 313 to 335, y 100 to 128) in the unfinished database,
+478 um2 in this run's 7_1_eco and 483.5 um2 in signoff-22's 7_1_eco, against
+361 um2 after placement: the clock tree, hold and scan repairs add about a
+third there in both runs, and the closing stage added one cell. signoff-22's
+stalled markers lay instead at ``u_tile_3``'s corner.
+
+make's second attempt, from 23:25, took the wires off the 2,701 nets with
+shapes in the two windows round those markers, gave them guides from a
+full global route (114,028 um) and routed them again. That route went from
+16,949 violations to 140 after its 3rd iteration and to 1 after its 7th,
+and ended after 11.3 minutes with the 1 left, so make started a third
+attempt on the window round it at about 23:54.
 
 What this run leaves open
 -------------------------
@@ -165,5 +187,8 @@ What this run leaves open
 * The top of the current design has no closed or final database, and no
   sign-off run or own check has judged it.
 * The VSS drop's cause is not changed (above).
-* The route of the functional step's round 1 had not converged by its
-  19th iteration; its cause is not known.
+* The functional step's round 1 stalled in the dense north end of the
+  channel between the neighbor-map buffers. The second attempt took it
+  from 3,092 violations to 1; the third attempt's result was not known
+  when this record was written. A lower placement
+  density there is the likely mend at its source, and was not tried.
