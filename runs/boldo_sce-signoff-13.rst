@@ -181,6 +181,27 @@ full global route (114,028 um) and routed them again. That route went from
 and ended after 11.3 minutes with the 1 left, so make started a third
 attempt on the window round it at about 23:54.
 
+The third attempt went on into round 2, which the stage starts only once
+round 1's route has left no violation. Round 2's edits then had 2,555
+cells legalized (24,870 um of displacement in all, 50.3 um at most), and
+the route of the changed nets stopped at once:
+
+.. code-block:: text
+
+   Error: close.tcl, 1705 couldn't open
+   "/work/clean/build/boldo_sce/7_2_close_func.stopped_nets": no such file
+   or directory
+
+A later attempt read the stopped-nets file without asking whether it
+exists, and a resumed attempt that no pin stop came before has none. The
+read now asks first (commit after b99aec1). make's second phase, which
+runs the checks after the first has failed, then started the closing
+stage over from attempt 1, which deletes the earlier attempts' files and
+empties the step's log, so the third attempt's own lines, round 2's edits
+and attempt 2's routed database are lost; a copy of attempt 1's routed
+database, markers and resume file is in /var/cache/s18/a1. It was stopped
+at 00:15. Why round 2 legalized so many cells was not read.
+
 What this run leaves open
 -------------------------
 
@@ -188,7 +209,9 @@ What this run leaves open
   sign-off run or own check has judged it.
 * The VSS drop's cause is not changed (above).
 * The functional step's round 1 stalled in the dense north end of the
-  channel between the neighbor-map buffers. The second attempt took it
-  from 3,092 violations to 1; the third attempt's result was not known
-  when this record was written. A lower placement
+  channel between the neighbor-map buffers. The resumed attempts took it
+  from 3,092 violations to 1 and then, by the third attempt's going on, to
+  none, but the step did not finish (above). A lower placement
   density there is the likely mend at its source, and was not tried.
+* Round 2 after the resumed route legalized 2,555 cells; the cause was not
+  read, and the step has to run again from 7_1_eco.

@@ -1375,7 +1375,10 @@ proc stopped_nets {text} {
 proc route_unrouted {drc round} {
   global block build output attempt stopped_file
   set added {}
-  if {$attempt > 1} {
+  # A later attempt that resumed from a routed database, with no stop on
+  # a pin before it, has no such file: in signoff-23 the third attempt went
+  # on from its resumed round 1 into round 2 and stopped on the missing file
+  if {$attempt > 1 && [file exists $stopped_file]} {
     set file [open $stopped_file]
     set lines [split [string trim [read $file]] \n]
     close $file
