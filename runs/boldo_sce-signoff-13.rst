@@ -200,7 +200,7 @@ stage over from attempt 1, which deletes the earlier attempts' files and
 empties the step's log, so the third attempt's own lines, round 2's edits
 and attempt 2's routed database are lost; a copy of attempt 1's routed
 database, markers and resume file is in /var/cache/s18/a1. It was stopped
-at 00:15. Why round 2 legalized so many cells was not read.
+at 00:12. Why round 2 legalized so many cells was not read.
 
 What this run leaves open
 -------------------------

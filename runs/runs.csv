@@ -111,3 +111,4 @@ signoff-22,2026-12-25,2c8e627,boldo_sce,sign-off,8.8,,2.2,0,0,8776.1,5b155f15850
 signoff-23,2026-12-25,c7f6400,boldo_sce,detailed route,-51.6,-263.6,-12.4,0,0,8732.5,28229ccd04a9c19e,"make top-eco in /work/clean on a copy of signoff-22's build: register port's answer guard (14a41fe) and the SDC's 320 ps slew limit on every pin (9a15344), top from synthesis; placement +17.9 ps, clock tree -18.2 ps, groute 0 overflow after 50 extra iterations (-19.6 ps), route 25.3 min, 0 violations; figures on extracted wires (runs/boldo_sce-signoff-13.rst)"
 signoff-23,2026-12-25,c7f6400,boldo_sce,timing ECO,-12.7,-72.5,-13.1,0,0,8827.5,d8838fe79878dd42,"same make: shift step a329c1e2, functional step in one attempt, 3,416 nets routed again in 69.3 min on 14 threads from 1,503 violations to 0 at the 36th iteration (40 stood for about ten); figures on extracted wires (runs/boldo_sce-signoff-13.rst)"
 signoff-23,2026-12-25,c7f6400,boldo_tile,sign-off,6.1,0.0,6.4,0,0,3669.7,0595c615911b7809,"make signoff in /work/clean on signoff-22's tile databases: tile unchanged, SIGNOFF PASS, 28 checks (runs/boldo_sce-signoff-13.rst)"
+signoff-23,2026-12-25,66be945,boldo_sce,closing ECO,,,,0,3092,,,"make signoff on 7_1_eco d8838fe7: functional step round 1, attempt 1 stopped its route after 25 iterations (176.3 min) with 3,092 violations, all in the north end of the channel between the neighbor-map buffers; attempt 2 rerouted the 2,701 nets there to 1 violation in 11.3 min; attempt 3 cleared it and stopped in round 2 on a missing stopped-nets file (fixed in f329292); make's second phase restarted the stage and was stopped; no closed database (runs/boldo_sce-signoff-13.rst)"
