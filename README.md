@@ -33,8 +33,11 @@ from its sinks (commit c7f6400). Both changes are laid out together in one
 new run from synthesis, signoff-23 (runs/boldo_sce-signoff-13.rst): its
 route ended with 0 violations and -51.6 ps setup at SS, its timing ECO with
 0 violations, -12.7 ps setup at SS and -13.1 ps hold at FF on extracted
-wires (7_1_eco d8838fe7), and its closing stage was still running when
-this was written. The top of the current design has no final database and
+wires (7_1_eco d8838fe7). The closing stage's first step stalled in the
+dense north end of the channel between the neighbor-map buffers (3,092
+violations after 25 iterations), which its resumed attempts cleared, and
+then stopped in its second round on a missing file, which commit f329292
+mends; the stage must run again from 7_1_eco. The top of the current design has no final database and
 no sign-off run. The VSS drop's cause (rails between feature banks 3 and
 4 fed from one end) is not changed.
 
